@@ -29,7 +29,9 @@ reg_rst_n     reset     active low   register domain, asynchronous at the pin
 
 Each reset pin passes a two-stage synchronizer in its own domain, so a domain
 enters reset two of its clock edges after the pin falls and leaves it two
-edges after the pin rises. A domain is in reset in every cycle in which its
+edges after the pin rises. Each reset pin must be held low for at least four
+cycles of its own clock, because ``reg_rst_n`` is also synchronized into the
+``clk`` domain and a shorter pulse could be seen by one synchronizer alone. A domain is in reset in every cycle in which its
 synchronized reset is asserted. Every other register resets synchronously.
 
 Every ``ready`` and ``valid`` output is its register ANDed with the inverted
@@ -153,7 +155,8 @@ withdrawn. A slot freed at or above a lowered limit stays free until the limit
 rises above it.
 
 The address unit sends a descriptor only for a slot whose credit it holds,
-and sends it before or in the same cycle as the first probe of that slot. A
+and transfers it no later than the first probe of that slot (the same cycle
+is allowed). A
 descriptor is accepted at the pins and its slot turns initializing in that
 cycle. ``desc_ready`` is high in every cycle out of reset except while the
 descriptor skid register is full, so one descriptor per cycle can be accepted
@@ -175,7 +178,7 @@ its skid register is full. Ports are held when:
   cycle. Priority alternates after each such conflict, starting with port 0
   after reset;
 - the head probe's slot is initializing. The probe waits until its INIT is
-  written (at most six cycles), and its bank issues no other probe meanwhile;
+  written (at most seven cycles), and its bank issues no other probe meanwhile;
 - the completion queue has fewer than six free entries. Neither port issues.
 
 A probe of a busy slot is summed. A probe that arrives when its request has
@@ -259,10 +262,9 @@ is summed first), the order is free and cannot be seen at the ports.
 3.6 Latency and rates
 ---------------------
 
-Without contention, the texel of a request is at the pins at most 16 cycles
-after the transfer of its last probe (12 cycles by design, counted from the
-edge at which the last probe transfers to the edge at which the texel can
-transfer). On the sustained workload (both probe ports offered every cycle,
+Without contention, the texel of a request can transfer at most 16 cycles
+after its last probe, counted from the edge at which the last probe transfers
+to the edge at which the texel transfers with ``texel_ready`` high. On the sustained workload (both probe ports offered every cycle,
 random slots, 1 to 16 probes per request, ``texel_ready`` high) the block
 accepts at least 1.4 probes per cycle. Single-probe requests return one texel
 per cycle with ``NORM_CHANNELS`` = 4 and one every second cycle with 2.

@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. design_review.rst: review findings, fixes and their coverage
+.. ===========================================================================
+
+=========================================
+aniso_accumulator: Design Review
+=========================================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and who worked from the requirements and the plan alone. They
+worked concrete cases through it and reported only faults that they could
+show. The plan was then fixed, and ``doc/specification.rst`` is the result. A
+second review of the revised architecture found three more cases.
+
+Each finding gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A bench run is named by the
+testbench's plusarg. No test or run has been made yet, so every status reads
+"not yet run".
+
+1. First Review
+===============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - Bank 0 writes an ACCUM in every cycle, so its INIT queue fills and the
+       descriptor of slot 8 waits in the skid register. The first probe of
+       slot 8 is not held, reads the meta word left by the slot's previous
+       request, completes that request again with its old tag and frees the
+       slot, so the new tag never returns.
+     - serious
+     - A slot is initializing from the acceptance of its descriptor at the
+       pins until its INIT is written. A probe of an initializing slot is held
+       and stops new issue to its bank until then (specification, section
+       4.1).
+     - bench run ``hazards``
+     - not yet run
+   * - DR-2
+     - With ``texel_ready`` registered before use, the pattern 0, 1, 1, 1, 0
+       over texels A, B and C delivers A twice and loses C.
+     - minor
+     - ``texel_ready`` is the one input used before a register. It drives only
+       the load of the output FIFO head and its pop.
+     - bench run ``backpressure``
+     - not yet run
+   * - DR-3
+     - Instance k ends its scan chain on a ``reg_clk`` flop and instance k+1
+       starts on a ``clk`` flop. The ``clk`` tree is later than the
+       ``reg_clk`` tree (about 150 ps against 60 ps at FF), so hold fails at
+       every joint of a column while each instance passes alone.
+     - serious
+     - The chain ends on a lockup latch on ``reg_clk``, transparent while the
+       clock is low, which gives the joint half a period of hold margin.
+     - shift-mode timing
+     - not yet run
+   * - DR-4
+     - A counter read of 1234 has been served and its acknowledge is in the
+       ``reg_clk`` synchronizer when ``rst_n`` falls. The ``clk`` side clears,
+       so ``chain_out_ack`` pulses once with data 0 and falls while ``req`` is
+       still high, and after the reset the request is served again with a
+       second acknowledge.
+     - serious
+     - The ``clk`` side of the handshake is reset by the register reset
+       synchronized into ``clk``, not by ``rst_n``. A request not yet served
+       waits for the compute reset to end and is served once.
+     - bench run ``resets``
+     - not yet run
+   * - DR-5
+     - Slot 6 expects two probes. Probe 2 and an extra probe 3 arrive
+       together, and probe 3, held one cycle by the bank conflict, passes the
+       busy check before the completion of probe 2 is visible. It reads the
+       unwritten meta word (arrival 1 of 2) and completes the slot again,
+       which gives a second texel, perhaps a second credit, and no error.
+     - serious
+     - In P2, a probe whose slot completed in either of the two previous
+       cycles in its bank is dropped and counted as a protocol error.
+     - bench run ``hazards``
+     - not yet run
+   * - DR-6
+     - The synchronized reset asserts at one edge, but a registered ready
+       clears only at the next. A descriptor offered in between is accepted
+       and then lost.
+     - minor
+     - Every ready and valid output is its register ANDed with the inverted
+       synchronized reset, so no transfer is accepted in any cycle of reset.
+     - bench run ``resets``
+     - not yet run
+   * - DR-7
+     - The M2 rails and the M8 straps both run horizontally, so via stacks
+       from M2 to M8 reach only the rails that lie under a strap of their
+       net, about 27 of 187 VDD rails. The others float, the grid check fails
+       and IR drop cannot be computed.
+     - serious
+     - Via stacks run from every M9 strap to the M2 rail of its net at each
+       crossing and to the SRAMs' M4 supply strips. M8 spreads current
+       sideways.
+     - CI floorplan check (flow's unconnected-supply check), signoff grid
+       and ir checks
+     - not yet run
+   * - DR-8
+     - With 3.5 ns input and output delays each instance may use 6.47 ns, so
+       the chain path from one instance's register to the next instance's
+       can take 12.94 ns in a 10 ns period.
+     - minor
+     - The ``chain_*`` ports and ``scan_in`` are constrained at 6.5 ns in and
+       out, tighter than the specification's minimum, which leaves 3.5 ns per
+       instance and 7 ns per pair. The other scan ports are set by R2-3.
+     - signoff sdc check
+     - not yet run
+   * - DR-9
+     - The size check allows 1.5 x 104,000 synthesized cells, twice the
+       estimate, so a design of twice the intended size would pass.
+     - not rated
+     - Not adopted. The 52,000 cells are an estimate of placed cells, and
+       synthesis settings alone move the count by half. The placed count is
+       tracked against 52,000 by the project's own figure, and
+       ``NORM_CHANNELS`` is set at the first synthesis to come nearest it.
+     - first synthesis and placement cell counts
+     - not yet run
+   * - DR-10
+     - A clock tree with 450 ps of insertion or 120 ps of skew would still
+       pass sign-off.
+     - not rated
+     - Not adopted in the limits, because sign-off's figures count only the
+       registers and not the SRAM clock pins. The project's script measures
+       insertion (at most 350 ps) and skew (at most 80 ps) over every sink,
+       and an unmet figure stands in ``signoff/pending``.
+     - project clock tree script
+     - not yet run
+   * - DR-11
+     - Eight queue entries of 218 bits are 1,744 flops, about 850 um2 with
+       their multiplexers, 93% of the 915 um2 region first planned. The
+       register column also overlapped the normalizer.
+     - minor
+     - The queue region is x 0.15 to 0.40 and y 0.2 to 0.8 of the outline.
+       The register column is x 0.90 to 1, outside the texel rows. The ten
+       entries of R2-1 fill about 46% of the new region (estimate).
+     - placement density map of the first placed run
+     - not yet run
+
+2. Second Review
+================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R2-1
+     - The completion queue had eight entries and a four-free issue rule.
+       With four entries queued and the normalizer stopped by texel
+       back-pressure, a pair is issued while four entries are free and pairs
+       are in P1 and P2. Six completions then arrive for four free entries,
+       and two texels are lost.
+     - serious
+     - The queue has ten entries, and the steering issues only when six are
+       free (specification, section 4.5).
+     - bench run ``backpressure``
+     - not yet run
+   * - R2-2
+     - After a compute reset, credits restart from slot 0. A probe of a
+       request from before the reset, or a descriptor sent on an old credit,
+       is taken for the new request of the same slot, since the block cannot
+       tell them apart.
+     - serious
+     - The enable may be set after a compute reset only when the address
+       unit has discarded its earlier credits and every earlier probe has
+       been drained or cancelled (specification, section 8).
+     - bench run ``resets``, which checks that credits restart from slot 0
+       and that the block's state is cleared. The software rule itself
+       cannot be tested at the block.
+     - not yet run
+   * - R2-3
+     - With 6.5 ns constraints on every scan port, ``scan_out`` cannot meet
+       its output delay, because it comes from a latch transparent while the
+       clock is low and changes after mid-period. The combinational
+       ``scan_enable_in`` to ``scan_enable_out`` feedthrough would need 13 ns
+       of external delay in a 10 ns period.
+     - minor
+     - The ``chain_*`` ports and ``scan_in`` stay at 6.5 ns. ``scan_out``,
+       ``scan_enable_in`` and ``scan_enable_out`` are constrained at the
+       specification's 3.5 ns.
+     - shift-mode timing
+     - not yet run

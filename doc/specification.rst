@@ -1,0 +1,753 @@
+.. ===========================================================================
+.. specification.rst: architecture, floorplan and clocking
+.. ===========================================================================
+
+==================================
+aniso_accumulator: Specification
+==================================
+
+The anisotropic filter accumulator sums the weighted probes of one
+anisotropic texture request and returns one filtered RGBA FP16 texel. A
+request is announced by a descriptor (slot, probe count, tag), and its 1 to 16
+probes then arrive out of order on two probe ports. Each probe is multiplied
+exactly by its weight and added into its slot in one of two SRAM accumulator
+banks. When the last probe of a request has been added, the four channel sums
+are divided by the weight sum and rounded to FP16.
+
+The block is hardened once as a flat macro, ``aniso_accumulator``, in ASAP7 at
+800 MHz. It contains about 52,000 standard cells (an estimate, not yet
+measured) and ten 32 x 46 two-port SRAMs. The chip places it 384 times, four
+per shader cluster in an abutted column. There is one level and no hardened
+partition, so the port budgets and the IR-drop limit are not split between
+levels.
+
+What is seen at the ports and through the registers is specified in
+``doc/interface.rst``. This document gives the architecture behind it and
+derives its sizes and margins. Findings of the design review are cited by
+their numbers in ``doc/design_review.rst``.
+
+1. Units
+========
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers are
+used only through their wrappers. The units are listed below in the order of
+the data flow.
+
+=========================  ==================================================================
+Module                     Function
+=========================  ==================================================================
+``aniso_accumulator``      top level, wiring and the reset synchronizers
+``descriptor_intake``      descriptor skid register, one INIT queue of four entries per bank
+``probe_port`` (x2)        two-entry skid register per probe port
+``probe_steering``         bank choice by ``slot[0]``, conflict, INIT and queue holds
+``accumulator_bank`` (x2)  five SRAMs of one bank, INIT and ACCUM pipeline, bypass, completion
+``probe_product`` (x4)     per bank and channel, FP16 color times weight, exact
+``completion_queue``       ten-entry queue of completed requests from both banks
+``slot_credit``            slot states, credit issue, protocol error detection
+``normalizer``             reciprocal, division, rounding to FP16, ``NORM_CHANNELS`` lanes
+``texel_output``           eight-entry output FIFO and texel port
+``register_chain``         chain registers, strap decode, four-phase handshake
+``register_file``          control, slot limit, status and event counters
+``sram_2port_32x46``       wrapper of the ``fakeregfile_32x46`` macro
+``clock_gate``             wrapper of the ICG cell
+``synchronizer``           two-stage synchronizer
+=========================  ==================================================================
+
+Descriptors and probes enter on the west edge, and texels and credits leave on
+the east edge. The register chain and the scan chain run from the south edge
+to the north edge, so that four instances connect by abutment.
+
+2. Number Formats
+=================
+
+The formats below fix every width in the accumulation path. The widths inside
+the normalizer are derived in section 5.
+
+2.1 Color
+---------
+
+A color channel is FP16 with a sign bit, a 5-bit exponent field ``e`` (bias
+15) and a 10-bit fraction. A finite value equals ``M x 2^(e-25)``, where ``M``
+is the 11-bit significand (the hidden bit included for normal numbers) and
+``e`` is taken as 1 for subnormals. ``M`` is at most 2047 and ``e`` runs from
+1 to 30, so finite magnitudes run from 2^-24 to 2047 x 2^5 = 65504. An
+exponent field of 31 (infinity or NaN) is not finite.
+
+2.2 Weight
+----------
+
+A weight ``w`` is a 10-bit unsigned integer read as ``w x 2^-10``, so a weight
+runs from 0 to 1023/1024. A weight of 0 is legal and adds zero.
+
+2.3 Product
+-----------
+
+.. product-derivation-goes-here
+
+2.4 Channel sum
+---------------
+
+Products enter the channel sums at a fixed LSB of 2^-24. A product equals
+``w x M x 2^(e-35)``. Its integer part ``w x M`` is at most
+1023 x 2047 = 2,094,081, below 2^21, and its scale runs from 2^-34 to 2^-5.
+Bits below 2^-24 occur only for ``e`` below 11, and they are truncated from
+the magnitude before the sign is applied. The largest magnitude is
+2,094,081 x 2^-5 = 65,440.03, which is 2,094,081 x 2^19 at LSB 2^-24 and fits
+in 40 bits.
+
+Truncation only reduces a magnitude, so every product obeys
+``|p| <= (w / 1024) x 65504``. A request has at most 16 probes, which bounds a
+channel sum as follows.
+
+.. code-block:: text
+
+   |S| <= 16 x 1023/1024 x 65504 = 1,047,040.5 < 2^20
+   |S| at LSB 2^-24             < 2^44
+
+A 45-bit two's complement word holds this range. The channel sum is 46 bits
+wide (a sign, 21 integer bits and 24 fraction bits), which holds 16 products
+with one bit to spare. Each product is formed and truncated on its own before
+it is added, and the additions are exact, so a sum never depends on the order
+in which the probes arrive. Negating every color of a request negates its sum.
+
+The same bound, summed probe by probe, gives ``|S| <= (W / 1024) x 65504`` for
+the integer weight sum ``W`` of section 2.5. The quotient of a channel sum by
+the weight sum therefore never exceeds 65504 and never overflows FP16.
+
+2.5 Weight sum and counts
+-------------------------
+
+``W`` is the exact sum of the integer weights of a request. It is at most
+16 x 1023 = 16,368, below 2^14, so ``W`` is 14 bits wide with LSB 2^-10 and a
+largest value of 16368/1024 = 15.984375. The arrival count runs from 0 to 16
+and the expected count from 1 to 16, so each takes 5 bits.
+
+2.6 NaN flags
+-------------
+
+A color channel whose exponent field is 31 adds zero to its channel's sum and
+sets that channel's NaN flag. The flags are ORed over the request, one per
+channel, and travel with the sums to the normalizer. The probe still counts as
+an arrival.
+
+2.7 Widths
+----------
+
+The widths of the words in the accumulation path are summarized below.
+
+=============================  ======  ========================================
+Word                           Bits    Content or range
+=============================  ======  ========================================
+probe port word                80      slot 6, weight 10, color 64
+descriptor                     27      slot 6, count 5, tag 16
+INIT queue entry               26      ``slot[5:1]``, expected count, tag
+significand ``M``              11      0 to 2047
+``w x M``                      21      0 to 2,094,081
+product magnitude at 2^-24     40      below 2^40, carried as 45 bits
+channel sum                    46      two's complement, below 2^44
+weight sum ``W``               14      0 to 16,368
+arrival count                  5       0 to 16
+expected count                 5       1 to 16
+meta word                      46      section 4.4
+completion entry               218     tag 16, sums 4 x 46, ``W`` 14, NaN 4
+texel                          64      four FP16 channels
+=============================  ======  ========================================
+
+The product magnitude is carried at the full sum width less the sign, so that
+the adder takes it without extension.
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A probe passes the stages below. The steering and the two bank stages form
+the issue pipeline, which issues at most one probe per bank per cycle.
+
+===========  ====================  ==========================================================
+Stage        Unit                  Work
+===========  ====================  ==========================================================
+skid         ``probe_port``        the probe is written into the port's skid register
+steering     ``probe_steering``    bank by ``slot[0]``, slot state check, conflict, INIT and
+                                   completion queue holds, issue to the bank's P1 register
+P1           ``accumulator_bank``  four products (magnitude, sign, not-finite), SRAM read
+                                   address to all five macros
+P2           ``accumulator_bank``  read data or bypass, zero select, four 46-bit adds,
+                                   meta update, completion test, write-back or queue entry
+queue        ``completion_queue``  up to two entries written and one read per cycle
+N1 to N6     ``normalizer``        reciprocal, quotients, remainder check, rounding
+output       ``texel_output``      output FIFO, its head drives the texel port
+===========  ====================  ==========================================================
+
+3.2 Latency
+-----------
+
+The latency of the last probe of a request is counted without contention, from
+the cycle in which the probe is at the pins to the cycle in which its texel is
+at the pins, both included. The cycles are listed below.
+
+=======  ================================================================================
+Cycle    Work
+=======  ================================================================================
+1        last probe at the pins, written into the probe skid register
+2        steering, issue into the P1 register
+3        P1, products and the SRAM read address, sampled at the end of the cycle
+4        P2, read data, add and completion test, entry written to the completion queue
+5        entry at the queue head (written there directly when the queue is empty),
+         taken by N1
+6 to 11  normalizer stages N1 to N6, the result written into the output FIFO
+12       texel at the pins from the FIFO head, ``texel_valid`` high
+=======  ================================================================================
+
+The count is 12 cycles against the limit of 16. The four spare cycles are
+kept for normalizer timing. A normalizer stage added later costs one of them
+and one output FIFO entry (section 4.7). The testbench measures the figure in
+its run ``latency``.
+
+3.3 Throughput
+--------------
+
+On the sustained workload both probe ports are offered in every cycle and
+slots are random. The bank of each head probe is therefore even or odd with
+equal chance, independent of the other head. In half of all cycles both heads
+address one bank and one of them is held, so the banks issue at most
+
+.. code-block:: text
+
+   2 x 1/2 + 1 x 1/2 = 1.5 probes per cycle.
+
+A held probe stays at its head and meets a new random probe on the other
+port, so the chance of a conflict stays one half in every cycle. The required
+1.4 probes per cycle is 93% of this bound, which leaves
+1 - 1.4 / 1.5 = 6.7% of cycles, about 7%, for INIT holds. An INIT is written in
+a cycle in which no ACCUM writes its bank's meta macro, and it costs nothing
+unless a probe waits for it. The completion queue does not limit this
+workload, because one request completes per 1 to 16 probes and the normalizer
+takes one entry per cycle.
+
+For single-probe requests, descriptor intake accepts one descriptor per cycle.
+Every probe completes in P2 and writes nothing back, so the meta write port is
+free in every cycle and no INIT waits. The normalizer takes one entry per
+cycle with ``NORM_CHANNELS`` = 4, which gives one texel per cycle. With
+``NORM_CHANNELS`` = 2 it takes one entry every second cycle, the completion
+queue fills to the issue rule of section 4.5, and the rule paces the probes to
+one texel every second cycle. The testbench measures both rates in its runs
+``workload`` and ``single``.
+
+4. Units
+========
+
+4.1 Descriptor intake and INIT
+------------------------------
+
+A descriptor is taken into the descriptor skid register and moved to the INIT
+queue of bank ``slot[0]``, which holds four entries. ``desc_ready`` is low
+only while the skid register is full. The slot turns initializing in the cycle
+in which its descriptor is accepted at the pins, and busy when its INIT is
+written.
+
+An INIT writes the slot's meta word with a zero weight sum, a zero arrival
+count, clear NaN flags, the expected count and the tag. It uses the bank's
+meta write port only, in a cycle in which no ACCUM writes. The channel words
+are not written, because the first probe after an INIT sees an arrival count
+of zero and adds to zero instead of the stale channel words.
+
+A probe whose slot is initializing is held at the head of its port, wherever
+its descriptor waits (skid register, INIT queue or write), and its bank issues
+no other probe meanwhile. The hold is bounded as follows. The bank's P1 and P2
+may each hold an ACCUM that writes the meta macro, so the meta write port is
+free from the third cycle of the hold. From then on one INIT is written per
+cycle.
+
+.. code-block:: text
+
+   descriptor in its bank's INIT queue:     2 + 4 INITs      = 6 cycles
+   descriptor in the skid register behind
+   a full INIT queue:                       2 + 4 + 1 INITs  = 7 cycles
+
+The first case is the INIT queue depth plus two cycles. The second case adds
+the INIT of the descriptor that still waits in the skid register, so a probe
+is held for at most seven cycles.
+
+4.2 Probe steering
+------------------
+
+Each probe port has a two-entry skid register, and the steering sends the head
+probe of each port to bank ``slot[0]``. When both heads address one bank, one
+port is held for a cycle, and priority alternates after each conflict. The
+steering holds a port for an initializing slot (section 4.1) and both ports
+under the completion queue rule (section 4.5). A probe whose slot is free or
+credited is dropped and counted as a protocol error.
+
+The steering reads the slot state one cycle before P1, so a probe can pass
+that check up to two cycles after its slot has completed (section 4.3).
+
+4.3 Accumulator bank
+--------------------
+
+Each bank handles the 32 slots of one parity, addressed by ``slot[5:1]``, and
+issues at most one ACCUM per cycle. The SRAM read at the end of P1 and the
+write at the end of P2 form a one-cycle read-modify-write. A probe of the same
+slot in the next cycle reads the SRAM at the edge at which the previous result
+is written, so its P2 takes that result from the write-back register instead.
+A probe two or more cycles later reads the SRAM normally.
+
+Two paths must close in one cycle. These are the loop from the write-back
+register through the bypass multiplexer and the 46-bit adder back to that
+register, and the path from the SRAM read data through the same adder to the
+SRAM write data. The budget of the second path on the kit's typical SRAM view,
+derated by 10%, is shown below. It is an estimate, because that view is the
+only one.
+
+.. code-block:: text
+
+   1250 ps   period
+   - 30 ps   setup uncertainty
+   - 240 ps  SRAM clock to output (218 ps + 10%)
+   - 55 ps   SRAM write setup (50 ps + 10%)
+   = 925 ps  bypass multiplexer, zero select, 46-bit add, wiring to and from the macros
+
+The completion test is ``arrival + 1 == expected``. A completing probe does
+not write back. Its four sums, weight sum, NaN flags and tag go to the
+completion queue, and the write-back register is marked invalid for bypass.
+The stale SRAM word of a completed slot must never complete again. A probe
+that passed the steering check in the cycle of a completion or in the cycle
+before reaches P2 one or two cycles after it. In P2, a probe whose slot
+completed in either of the two previous cycles in its bank is therefore
+dropped and counted as a protocol error. Each bank keeps the slot addresses of
+its last two completions for this check.
+
+4.4 Memories and meta word
+--------------------------
+
+Each bank has five ``fakeregfile_32x46`` macros (one read port and one write
+port, both on ``clk``, 6.08 x 16.8 um, pins on M4 along one long edge) behind
+``sram_2port_32x46``. Four hold the channel sums and the fifth holds the meta
+word. The write mask is tied to all ones. The kit's own simulation model has
+wrong ports, so the project uses its own model of the macro. That model
+returns corrupted data on a read of the address written at the same edge, so
+the testbench fails if the bypass is missing.
+
+The kit gives one typical timing view (218 ps clock to output, 50 ps setup and
+hold), which sign-off derates by 10%. Every figure that rests on it is an
+estimate.
+
+The meta word is laid out as follows.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+13:0     weight sum ``W``, LSB 2^-10
+18:14    arrival count, 0 to 16
+23:19    expected count, 1 to 16
+39:24    tag
+43:40    NaN flags, bit 40 + c for channel c
+45:44    unused, written as zero
+=======  ==========================================
+
+4.5 Completion queue and issue rule
+-----------------------------------
+
+The completion queue holds ten entries of 218 bits, 2,180 flops. It accepts up
+to two entries per cycle, the even bank's first, and gives one per cycle to
+the normalizer. An entry written into an empty queue goes straight to its head.
+
+The steering issues no probe in a cycle that starts with fewer than six free
+entries. The normalizer may stop taking entries for any number of cycles under
+texel back-pressure, so the queue must hold every completion that can still
+happen after an issue decision. At the start of a steering cycle, up to two
+probes are in P2 and complete at the end of the cycle, up to two are in P1 and
+complete one cycle later, and the pair being issued completes two cycles
+later. The decision sees none of these six in its count, so an issue needs six
+free entries.
+
+The rule is also enough. A cycle that issues starts with at least six free
+entries, and at most two completions arrive before the next cycle starts. The
+next cycle therefore starts with at least four free entries and at most four
+probes in P1 and P2, so whether it issues or not, nothing is lost. Ten entries
+leave four of working depth above the reserve of six, so two completions in
+one cycle or a short normalizer stall do not stop issue.
+
+A queue of eight with a four-entry rule loses texels. Take four entries queued
+and the normalizer stopped. The steering sees four free entries in three
+consecutive cycles, because nothing has completed yet, and issues a pair in
+each. If all six probes are the last probes of their requests, six entries
+arrive in the next three cycles for four free places, and two requests are
+lost with their tags. With ten entries and the six-entry rule, the same three
+pairs fill the queue to exactly ten.
+
+4.6 Slot credits
+----------------
+
+``slot_credit`` keeps the state of each of the 64 slots (free, credited,
+initializing, busy) in two bits. It sends at most one credit per cycle, for
+the lowest free slot below the slot limit, while the enable is set. A slot is
+free again when its last probe completes, since its sums then live in the
+completion queue. The unit also detects the descriptor errors of
+``doc/interface.rst``, section 3.4.
+
+4.7 Texel output and the normalizer's room rule
+-----------------------------------------------
+
+The texel output is an eight-entry FIFO whose head drives the texel port.
+``texel_ready`` is the one input used before a register. It drives only the
+load of the head and the pop of the FIFO, a few gates inside its budget, so it
+fans out to no pipeline enable. A registered ``texel_ready`` would duplicate
+or drop texels, or halve the rate.
+
+The normalizer has no stall. It takes an entry only when the FIFO has room for
+that entry and for everything in its stages, that is when
+
+.. code-block:: text
+
+   fifo_count + in_flight + 1 <= 8
+
+where ``fifo_count`` is the registered FIFO occupancy and ``in_flight`` counts
+the entries in N1 to N6. With ``texel_ready`` high, the FIFO holds only the
+texel at its head, which leaves in the same cycle as the next one is written,
+and the six stages are full. The sum is 1 + 6 + 1 = 8, so eight entries keep
+one texel per cycle, and each added normalizer stage needs one more entry.
+
+5. Normalizer
+=============
+
+.. normalizer-derivation-goes-here
+
+6. Clocks, Resets and Modes
+===========================
+
+6.1 Clocks and resets
+---------------------
+
+The clocks and resets at the pins, and what a reset of one domain alone does,
+are specified in ``doc/interface.rst``, section 1. ``clk`` (1.25 ns) clocks the
+whole datapath and all twenty SRAM clock pins. ``reg_clk`` (10 ns, asynchronous
+to ``clk``) clocks the chain registers only.
+
+Each reset pin passes a two-stage synchronizer in its own domain, and every
+other register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The internal resets are active high and are listed below.
+
+============================  ===========  =============  ==============================================
+Instance                      Clock        Source         Output and use
+============================  ===========  =============  ==============================================
+``u_compute_reset_sync``      ``clk``      ``rst_n``      ``compute_reset``, every ``clk`` register
+``u_register_reset_sync``     ``reg_clk``  ``reg_rst_n``  ``register_reset``, the chain registers
+``u_handshake_reset_sync``    ``clk``      ``reg_rst_n``  ``handshake_reset``, the ``clk`` side of the
+                                                          register handshake
+============================  ===========  =============  ==============================================
+
+Every valid and ready output of the compute ports is its register ANDed with
+the inverted ``compute_reset``, and the chain outputs are held at zero while
+``register_reset`` is asserted. No port therefore transfers in any cycle of
+reset, including the first (DR-6).
+
+6.2 Modes
+---------
+
+The block has two modes, listed below.
+
+=========  ===========  ==============================  ==================  ======================================
+Mode       ``clk``      ``reg_clk``                     ``scan_enable_in``  Timed
+=========  ===========  ==============================  ==================  ======================================
+func       1.25 ns      10 ns, asynchronous             0                   all functional paths and crossings
+shift      10 ns        10 ns, in phase with ``clk``    1                   scan chain, chain and scan ports
+=========  ===========  ==============================  ==================  ======================================
+
+In shift mode both clocks come from the tester in phase and are timed against
+each other. The joints between them are covered by the lockup latches of
+section 9.
+
+6.3 Port timing
+---------------
+
+Port budgets are external delays, counted from the mean clock arrival at the
+port registers, and apply to both directions of an interface. They are listed
+below with the time left inside the block after the 30 ps setup uncertainty.
+
+==========================================  ===========  ========  ========  ===========
+Ports                                       Clock        Input     Output    Left inside
+==========================================  ===========  ========  ========  ===========
+``probe*``                                  ``clk``      500 ps    500 ps    720 ps
+``desc_*``                                  ``clk``      625 ps    625 ps    595 ps
+``texel_*``                                 ``clk``      625 ps    625 ps    595 ps
+``credit_*``                                ``clk``                680 ps    540 ps
+``chain_*``                                 ``reg_clk``  6.5 ns    6.5 ns    3.47 ns
+``scan_in``                                 ``clk``      6.5 ns              3.47 ns
+``scan_out``                                ``reg_clk``            3.5 ns    6.47 ns
+``scan_enable_in`` to ``scan_enable_out``   shift mode   3.5 ns    3.5 ns    2.97 ns
+==========================================  ===========  ========  ========  ===========
+
+The specification's chain budget of 3.5 ns is a minimum external delay. Two
+abutted instances share one ``reg_clk`` period, so the ``chain_*`` ports and
+``scan_in`` are constrained at 6.5 ns. That leaves each instance 3.5 ns and the
+pair 7 ns of the 10 ns period. ``scan_out`` and the scan enable feedthrough
+keep the specification's 3.5 ns, for the reasons given in section 9. In
+functional mode ``scan_enable_in`` is held at 0.
+
+7. Register Port Crossing
+=========================
+
+The handshake at the pins is specified in ``doc/interface.rst``, section 5.
+Inside, one request crosses from ``reg_clk`` to ``clk`` and its acknowledge
+crosses back, as follows.
+
+1. On ``reg_clk``, the chain registers take all six ``chain_in_*`` fields, and
+   a request flag is set when ``chain_in_req`` is high and
+   ``chain_in_addr[7:6]`` equals ``strap_id``.
+2. The flag crosses to ``clk`` through a two-stage synchronizer.
+3. On ``clk``, when the synchronized flag is high, the request has not yet been
+   served and ``compute_reset`` is low, the register file is accessed once. Its
+   read data (zero for a write) is captured into a hold register and an
+   acknowledge flag is set.
+4. The acknowledge flag crosses to ``reg_clk`` through a two-stage
+   synchronizer and is ORed into ``chain_out_ack``. While it is high the hold
+   register drives ``chain_out_rdata``.
+5. When the synchronized request falls, the acknowledge flag is cleared.
+
+Only the two flags pass synchronizers. Address, write data and read data cross
+as held buses. The master holds address and write data from before ``req``
+rises until after it falls, and the ``clk`` side uses them two ``clk`` edges
+after the flag, so they are stable for at least two ``clk`` periods. The hold
+register is written at the edge that sets the acknowledge flag and is read on
+``reg_clk`` only after that flag has passed two synchronizer stages. These
+buses are constrained to a maximum delay of one ``clk`` period (1.25 ns),
+which keeps each of them well inside the time for which it is stable.
+
+The ``clk`` side of the handshake (the acknowledge flag, the served state and
+the hold register) is reset by ``handshake_reset`` and not by
+``compute_reset``. A compute reset in mid-access therefore cannot clear an
+acknowledge or its data, and an access not yet served waits for the reset to
+end and is then made once (DR-4).
+
+8. Compute Reset and the Address Unit
+=====================================
+
+A compute reset empties every queue and pipeline, frees every slot and clears
+the enable (``doc/interface.rst``, section 1.1). Credits sent before the reset
+are void. After the enable is set again, credits restart from slot 0.
+
+The block keys all of its state on the 6-bit slot number and cannot tell an
+old probe or an old credit from a new one. An old probe of slot 5 that
+arrives after slot 5 has been credited and described again is summed into the
+new request, which then returns a wrong texel or completes early. An old
+probe that arrives while slot 5 is credited is dropped as a protocol error. A
+descriptor sent on an old credit can take the place of the new request's own
+descriptor.
+
+The enable may therefore be set after a compute reset only when the address
+unit has discarded every credit that it received before the reset, and every
+probe of a request that was in progress has been drained from the texture
+cache or cancelled. This rule belongs to software and the address unit and
+cannot be checked at the block. The testbench checks the block's side in its
+run ``resets``: after a compute reset, credits restart from slot 0 and no
+earlier state remains.
+
+In normal operation the address unit must also let a descriptor transfer at
+the pins no later than the first probe of its slot. A probe that transfers
+first finds its slot credited and is dropped as a protocol error.
+
+9. Scan
+=======
+
+There is one scan chain per instance, from ``scan_in`` on the south edge to
+``scan_out`` on the north edge. Flops are swapped to SDFH cells by a project
+script after the floorplan and stitched by location after global placement.
+Synchronizer stages are not on the chain. ``scan_enable_in`` drives every scan
+enable and every clock gate test enable, and is buffered through to
+``scan_enable_out``.
+
+The chain order is as follows.
+
+1. The ``clk`` flops, starting at ``scan_in``.
+2. A lockup latch (``DLLx1``) on ``clk``, transparent while ``clk`` is low.
+3. The ``reg_clk`` flops.
+4. A final lockup latch on ``reg_clk``, transparent while ``reg_clk`` is low,
+   which drives ``scan_out``.
+
+The ``clk`` and ``reg_clk`` trees differ in insertion delay, by about 90 ps at
+the fast corner (about 150 ps against 60 ps, estimates from DR-3). The first
+latch holds the data of the last ``clk`` flop until ``clk`` falls, which gives
+the joint to the ``reg_clk`` flops half a period of hold margin whichever tree
+is later. The next instance of a column starts on a ``clk`` flop, whose tree
+is later than this instance's ``reg_clk`` tree. Without the final latch, data
+launched early by ``reg_clk`` would reach that flop inside its hold window at
+every joint of a column, although each instance passes alone (DR-3). The final
+latch changes ``scan_out`` only after ``reg_clk`` falls, half a period after
+the edge.
+
+That latch also sets the output constraint of ``scan_out``. Its data leaves
+after mid-period, more than 5 ns after the edge, so it cannot meet an output
+delay of 6.5 ns, which requires arrival by 3.5 ns. It is constrained at
+3.5 ns, which leaves 6.47 ns for the half period and the latch. The next
+instance's ``scan_in`` at 6.5 ns then gets 3.47 ns to its first flop. The scan enable feedthrough is
+combinational, and at 6.5 ns in and out it would need 13 ns of external delay
+in a 10 ns period. At 3.5 ns in and out it has 2.97 ns inside (R2-3).
+
+10. Clock Tree
+==============
+
+``clk`` enters at the middle of the west edge and is built as one tree to the
+flops, the clock gates and the twenty SRAM clock pins (``rclk`` and ``wclk`` of
+ten macros). The tree has an insertion delay of at most 350 ps and a skew of at
+most 80 ps at the slow corner, over every sink including the SRAM clock pins.
+The cluster tree balances all instances on this one figure. About one clock
+gate is used per bank and per group of normalizer stages, through
+``clock_gate``. ``reg_clk`` has its own small tree, from its west pin to the
+register column at the east edge, and is held to the same two figures.
+
+Sign-off's clock figures count only the registers and not the SRAM clock pins.
+The project's clock tree script therefore measures insertion and skew over
+every sink, and an unmet figure stands in ``signoff/pending`` under a key
+without a colon (DR-10).
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a rectangle 1.5 times wider than tall, at a starting
+utilization of 53%. Its core area is given by the formula below.
+
+.. code-block:: text
+
+   core area = (synthesized cell area + macro area) / 0.53 + keep-out area
+   W = sqrt(1.5 x core area),  H = W / 1.5
+
+The first estimate uses the estimated cell count and about 0.135 um2 per cell.
+Neither figure has been measured yet.
+
+.. code-block:: text
+
+   cells     52,000 x 0.135 um2        =  7,020.0 um2  (estimate)
+   macros    10 x 6.08 um x 16.8 um    =  1,021.4 um2
+   sum / 0.53                          = 15,172.5 um2
+   keep-out  12 um x 12 um             =    144.0 um2
+   core area                           = 15,316.5 um2
+   W x H     151.6 um x 101.0 um, about 151 x 101 um
+
+The outline is fixed at RTL freeze from the measured synthesized cell area,
+with the same formula. Every coordinate below is given as a fraction of ``W``
+and ``H``, and the figures in micrometres are those of the first estimate.
+
+11.2 Regions
+------------
+
+The regions follow the data flow from west to east. They are listed below.
+The macros and the keep-out are fixed, and the regions show where each unit is
+expected to be placed.
+
+==========================================================  ============  ============
+Region                                                      x (of W)      y (of H)
+==========================================================  ============  ============
+port registers, descriptor intake, steering, slot credits   0 to 0.15     0.2 to 0.8
+bank 0 (even slots), five macros flush with the south edge  0.15 to 0.70  0 to 0.2
+bank 1 (odd slots), five macros flush with the north edge   0.15 to 0.70  0.8 to 1
+completion queue (2,180 flops)                              0.15 to 0.40  0.2 to 0.8
+normalizer, two lanes above and two below the keep-out      0.40 to 0.90  0.2 to 0.8
+texel output, credit                                        0.90 to 1     0.3 to 0.7
+register chain, register file, chain and scan pin column    0.90 to 1     0 to 0.3,
+                                                                          0.7 to 1
+==========================================================  ============  ============
+
+The completion queue region is 37.8 x 60.6 um, 2,288 um2. Eight entries were
+estimated at about 850 um2 with their multiplexers (DR-11). Ten entries
+scale to about 1,060 um2, 46% of the region (estimate).
+
+11.3 Keep-out
+-------------
+
+The keep-out is 12 x 12 um, centred at (0.60 W, 0.45 H), which is x 84.6 to
+96.6 um and y 39.5 to 51.5 um at the first estimate. It lies inside the
+normalizer region. It is a hard placement blockage with routing obstructions
+on M1 to M4. The follow-pin rails stop at its edge, and the M8 and M9 straps
+cross it. The LEF abstract leaves the keep-out open on M1 to M4 for the
+cluster's process and thermal monitor.
+
+11.4 Macro rows
+---------------
+
+Each bank's five macros sit in one row, 0.55 W = 83.1 um long and 0.2 H =
+20.2 um high, which takes the 16.8 um macro height with 3.4 um to spare. The
+macros are never rotated by 90 degrees, because their pins and supply strips
+are on M4. All 152 signal pins of a macro lie on one long edge, and each pin
+edge must face a datapath channel at least 14 um wide. Five channels would
+need 5 x 6.08 + 5 x 14 = 100.4 um, more than the row. The macros are
+therefore placed in pairs whose pin edges face one shared channel, which needs
+three channels.
+
+.. code-block:: text
+
+   5 x 6.08 um macros + 3 channels = 83.1 um
+   channel width = (83.1 - 30.4) / 3 = 17.6 um  (at least 14 um)
+
+The order of the south row from west to east is given below. The north row
+has the same order with MX in place of R0 and R180 in place of MY.
+
+.. code-block:: text
+
+   R (MY) | channel | G (R0)  meta (MY) | channel | B (R0)  A (MY) | channel
+
+A macro in R0 has its pins on its west edge and one in MY on its east edge.
+The mirrored orientations of the north row put the clock and write-enable
+pins, which lie near the top edge in R0, toward the middle of the block in
+both rows. The meta macro sits in the middle of its row, since its zero select
+and completion reach all four channel datapaths in one cycle. Each SRAM
+input needs room for about five hold buffers near its pin edge. The 58 data,
+address and enable inputs of a macro need about 290 buffers, about 21 um2 of
+its channel at the 0.073 um2 footprint of ``BUFx2`` (estimate).
+
+11.5 Pins and layers
+--------------------
+
+Pins are placed by edge as listed below. The per-pin assignment is in
+``doc/interface.rst``, section 2.
+
+=======  =====  ===========  ===============  ===========================================
+Edge     Pins   Layers       Span             Interfaces
+=======  =====  ===========  ===============  ===========================================
+west     199    M4 and M6    y 0.2 to 0.8     descriptor, two probe ports, clocks,
+                                              resets, strap
+east     89     M4 and M6    y 0.3 to 0.7     texel, credit
+south    77     M5 and M7    x 0.90 to 1      ``chain_in_*``, ``scan_in``,
+                                              ``scan_enable_in``
+north    77     M5 and M7    x 0.90 to 1      ``chain_out_*``, ``scan_out``,
+                                              ``scan_enable_out``
+=======  =====  ===========  ===============  ===========================================
+
+Each south pin and its north partner sit at the same x offset, so that
+abutted instances connect pin to pin. At the first estimate the west pins have
+an average spacing of 0.30 um and the east pins 0.45 um. The south and north
+columns are 15.1 um wide, about 0.39 um per pin on each of two layers. Signals
+route on M1 to M7, and M8 and M9 carry only power.
+
+12. Power Grid
+==============
+
+The grid has follow-pin rails on M1 and M2 along every cell row, horizontal
+straps on M8 and vertical straps on M9. M2 and M8 run in the same direction.
+Via stacks from M2 to M8 would therefore join a rail only where an M8 strap of
+its net happens to lie on it, about 27 of 187 VDD rails, and the other rails
+would float (DR-7). Via stacks therefore run from every M9 strap down to the
+M2 rail of its net at each crossing, since every vertical strap crosses every
+rail. M9 straps also drop via stacks to the SRAMs' M4 supply strips, which run
+across each macro for 5.89 um. The strap pitch must let at least one strap of
+each net cross every macro. M8 spreads current sideways between the M9
+straps.
+
+The M9 straps and the supply pins repeat at the same x offsets in every
+instance, so that the straps of a column line up. The rails stop at the
+keep-out, and the M8 and M9 straps continue over it. Static IR drop is held to
+3% per rail at the slow corner, with each SRAM counted at 1.2 mW.
+
+13. References
+==============
+
+The document below is cited by title and section.
+
+- M. Langhammer, B. Pasca, "Faithful Single-Precision Floating-Point Tangent
+  for FPGAs", section 3, "Error analysis". Section 5 uses it to derive the
+  error bound that sizes the reciprocal table, each intermediate width and
+  the guard bits.
