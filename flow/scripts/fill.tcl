@@ -1,0 +1,14 @@
+# ============================================================================
+# fill.tcl: filler cells in the free sites
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 6_1_eco
+
+# Fillers only: decaps added after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db [stage_db 6_2_fill]

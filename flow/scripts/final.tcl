@@ -1,0 +1,43 @@
+# ============================================================================
+# final.tcl: final database, netlist, DEF, SPEF and timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 6_2_fill
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Views, written before extraction, which drops the router's patches
+# ----------------------------------------------------------------------------
+write_db      [stage_db 6_final]
+write_def     $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extraction, one SPEF read into each corner
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner ss $build_dir/6_final.spef
+read_spef -corner ff $build_dir/6_final.spef
+
+report_stage_timing final
+sta::redirect_file_begin [stage_report final.clock.rpt]
+report_clock_latency -clocks {clk reg_clk} -include_internal_latency
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts "final: $cells cells"

@@ -1,0 +1,84 @@
+# ============================================================================
+# floorplan.tcl: outline from synthesized area, rows, tracks, keep-out
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage $::env(SYNTH_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Area of the synthesized netlist
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set cell_count 0
+set macro_area 0.0
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Core area holds cells and macros at 53% plus the keep-out. The die is 1.5
+# times wider than tall and keeps a margin of four rows around the core.
+set utilization   0.53
+set keepout_size  12.0
+set row_height    0.270
+set site_width    0.054
+set margin        1.080
+
+set core_target [expr {($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size}]
+
+# Die height H solves (1.5 H - 2 margin) (H - 2 margin) = core area
+set die_height_estimate [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_target))) / 3}]
+
+# Core height is an even number of rows, so both core edges lie on VSS rails
+set core_height [expr {2 * $row_height * ceil(($die_height_estimate - 2 * $margin) / (2 * $row_height))}]
+set die_height  [expr {$core_height + 2 * $margin}]
+set die_width   [expr {$site_width * ceil(1.5 * $die_height / $site_width)}]
+set core_width  [expr {$die_width - 2 * $margin}]
+
+initialize_floorplan \
+  -site      asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: %d cells, %.1f um2; %d macros, %.1f um2" \
+  $cell_count $cell_area $macro_count $macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2 against %.1f), die %.3f x %.3f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $core_target $die_width $die_height]
+
+# ----------------------------------------------------------------------------
+# Keep-out for the process and thermal monitor
+# ----------------------------------------------------------------------------
+# Centred at (0.60 W, 0.45 H) of the outline: a hard placement blockage and
+# obstructions on M1 to M4. Rows are cut around it with the macros.
+set keepout_x [expr {0.60 * $die_width  - $keepout_size / 2}]
+set keepout_y [expr {0.45 * $die_height - $keepout_size / 2}]
+set keepout_box [list \
+  [expr {round($keepout_x * $dbu)}] \
+  [expr {round($keepout_y * $dbu)}] \
+  [expr {round(($keepout_x + $keepout_size) * $dbu)}] \
+  [expr {round(($keepout_y + $keepout_size) * $dbu)}]]
+
+set keepout [odb::dbBlockage_create $block {*}$keepout_box]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+}
+
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" $keepout_x $keepout_y \
+  [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+
+write_db [stage_db 2_1_floorplan]

@@ -1,0 +1,34 @@
+# ============================================================================
+# global_route.tcl: global routing on M2 to M7 without overflow
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Layers and capacity
+# ----------------------------------------------------------------------------
+# Signals stay on M1 to M7, the tree on M5 to M7 as estimated. M2 loses more
+# capacity than the upper layers, because rails and cell pins crowd it.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# Overflow stops the stage, since detailed routing would not converge
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file [stage_report global_route.congestion.rpt] \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Timing on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+write_db [stage_db 5_1_global_route]
