@@ -82,7 +82,76 @@ runs from 0 to 1023/1024. A weight of 0 is legal and adds zero.
 2.3 Product
 -----------
 
-.. product-derivation-goes-here
+Each probe color channel is multiplied by the probe weight exactly, and the
+product is aligned to the channel sum LSB of 2^-24. Its magnitude is truncated
+toward zero before the sign is applied, so the channel sums never depend on the
+order in which probes arrive, and negating every color of a request negates its
+texel. The ``probe_product`` unit is combinational and sits in stage P1 of each
+bank, once per channel.
+
+**Format**
+
+
+The weight w is a 10-bit unsigned fraction (LSB 2^-10). The FP16 color has a
+sign, a 5-bit exponent field e and a 10-bit fraction f. Its significand and
+exponent are
+
+.. math::
+
+   m = \begin{cases} 1024 + f & e \ge 1 \\ f & e = 0 \end{cases}, \qquad
+   E = \max(e, 1),
+
+so the color is ±m · 2^(E − 25), and subnormals share the scale of exponent
+field 1. In units of 2^-24 the product magnitude is
+
+.. math::
+
+   P = \left\lfloor w\, m\, 2^{E - 11} \right\rfloor
+     = \left\lfloor \frac{(w\, m) \cdot 2^{E - 1}}{2^{10}} \right\rfloor .
+
+The unit forms the 21-bit product w · m (at most 1023 × 2047 = 2,094,081),
+shifts it left by E − 1, which ranges from 0 to 29, and drops the ten low bits.
+No bit is lost ahead of that truncation.
+
+**Outputs**
+
+
+The outputs are listed below.
+
+==============  =====  ========================================================
+Output          Bits   Value
+==============  =====  ========================================================
+``magnitude``   45     P, below 2^40, so bits 44 to 40 are zero
+``negative``    1      the color sign bit, also for a zero magnitude
+``not_finite``  1      exponent field 31 (NaN or infinity), with P forced to 0
+==============  =====  ========================================================
+
+The largest magnitude is 1023 × 2047 × 2^19 = 1,097,901,539,328, just below
+2^40. A color with exponent field 31 contributes zero to its channel and sets
+the channel's NaN flag in the bank.
+
+**Sum width**
+
+
+Every product is bounded by the weight times the largest FP16 value, because
+m · 2^(E − 11) ≤ 2047 × 2^19 = 65504 × 2^14 and truncation only lowers it:
+
+.. math::
+
+   P \le w \cdot 65504 \cdot 2^{14}.
+
+A request has at most 16 probes, so its weight sum W is at most
+16 × 1023 = 16368 (LSB 2^-10) and
+
+.. math::
+
+   |S| \le W \cdot 65504 \cdot 2^{14} \le 16368 \cdot 65504 \cdot 2^{14}
+   = 17{,}566{,}424{,}629{,}248 < 2^{44} = 17{,}592{,}186{,}044{,}416 .
+
+The magnitude of any partial or final sum therefore needs 44 bits and the sign
+one more, so the 46-bit two's complement channel word (21 integer bits and 24
+fraction bits) holds 16 products with one bit to spare. The same bound,
+\|S\| ≤ W × 65504, keeps every texel channel finite.
 
 2.4 Channel sum
 ---------------
@@ -412,7 +481,265 @@ one texel per cycle, and each added normalizer stage needs one more entry.
 5. Normalizer
 =============
 
-.. normalizer-derivation-goes-here
+The normalizer divides each channel sum of a completed request by its weight
+sum and rounds the quotient to nearest even in FP16, subnormals included. The
+weight sum is normalized and its reciprocal is read from a 64-entry table with
+linear interpolation. Each channel quotient is estimated by one multiply of the
+normalized sum and the reciprocal, and an exact remainder check against the sum
+decides the last quotient bit and the sticky bit, so the rounding is exact for
+every input. One reciprocal serves all four channels of a texel.
+
+5.1 Operands
+------------
+
+The channel sum S is a 46-bit two's complement word with LSB 2^-24, and the
+weight sum W is a 14-bit unsigned word with LSB 2^-10. The quotient is
+therefore
+
+.. math::
+
+   q = \frac{S}{W} = \pm \frac{A}{B}\, 2^{-14},
+
+where A = \|S\| and B = W are read as integers. Both are normalized:
+
+.. math::
+
+   A = a \cdot 2^{e_a}, \quad B = b \cdot 2^{e_b}, \quad a, b \in [1, 2),
+   \quad e_a \in [0, 45], \quad e_b \in [0, 13],
+
+so that q = ±(a/b) · 2^(d − 14) with d = e_a − e_b in [−13, 45]. The magnitude
+A takes 46 bits, because the sum word −2^45 has magnitude 2^45.
+
+5.2 Quotient bits
+-----------------
+
+The unit computes the truncated quotient
+
+.. math::
+
+   Y = \left\lfloor \frac{a}{b}\, 2^{12} \right\rfloor \in [2^{11}, 2^{13}),
+
+which has 13 bits: 11 significant bits, a round bit, and one more bit because
+a/b lies in (1/2, 2). The top bit c = Y[12] is set when a ≥ b. The FP16
+exponent field of a normal result is d + c, and the result is normal when
+d ≥ 1 (or d = 0 and c = 1). The kept bits T hold the significand and the round
+bit at the result's own position,
+
+.. math::
+
+   T = \left\lfloor Y / 2^{s} \right\rfloor, \qquad
+   s = \begin{cases} c & d \ge 1 \\ \min(1 - d,\ 13) & d \le 0 \end{cases},
+
+so T has 11 significant bits for a normal result and fewer below 2^-14. A
+shift of 13 or more leaves no bit, and the result is a signed zero.
+
+The sticky bit is set when any of the following is nonzero: the 20 bits of the
+normalized sum below the 26 bits used for Y, the remainder of Y, and the bits
+of Y shifted out by s. The result is packed as
+
+.. math::
+
+   \mathrm{bits} = (d + c)\,2^{10} + T[10{:}1] + (T[0] \wedge (T[1] \vee \mathrm{sticky})),
+
+with d + c replaced by 0 for d < 0. A carry out of the fraction moves into the
+exponent field, which also turns the largest subnormal into the smallest normal
+number. A result of 0x7C00 or more is infinity.
+
+5.3 Reciprocal table
+--------------------
+
+The normalized weight b = 1.f has 13 fraction bits. Its top 6 bits select a
+table entry i and its low 7 bits are the offset j within the entry:
+
+.. math::
+
+   b = 1 + i\,2^{-6} + j\,2^{-13}, \qquad
+   R = \left( C_0[i] - \left\lfloor C_1[i]\, j / 2^{6} \right\rfloor \right) 2^{-16}.
+
+The table is written by ``scripts/gen_reciprocal_table.py`` into
+``rtl/reciprocal_table.sv``. For each entry the script tries the slopes C_1
+near the entry's mean slope, takes for each the largest base C_0 for which
+R ≤ 1/b at all 128 offsets, and keeps the slope with the smallest largest
+error. The reciprocal is therefore never above 1/b, and over all 8192 values of
+b the script finds
+
+.. math::
+
+   0 \le \frac{1}{b} - R \le \varepsilon_R = 5.30 \cdot 2^{-16}.
+
+The table has 64 entries of 25 bits (16-bit base, 9-bit slope), 1600 bits in
+all. A table alone, indexed by the top k fraction bits of b, is off by up to
+about 2^-k near b = 1, and section x.4 needs 2^13 times the reciprocal error
+below 0.875, which takes k ≥ 14. Such a table would therefore be indexed by all
+13 fraction bits of b and hold 8192 entries of 16 bits (131,072 bits), 80
+times the interpolated table.
+
+5.4 Error analysis
+------------------
+
+The error analysis follows the error analysis section of *Faithful
+Single-Precision Floating-Point Tangent for FPGAs* (M. Langhammer, B. Pasca,
+section 3), where the total error is the approximation error of the datapath
+plus the rounding error, and the error of a product of two approximated
+operands is, to first order, the sum of their errors. Here the approximation error is bounded
+below one unit of Y, and the rounding error is removed altogether by the
+remainder check (section x.5).
+
+The estimate uses the normalized sum truncated to a_t, which has 15 fraction
+bits, and the reciprocal R. Let a' be the normalized sum truncated to the 25
+fraction bits that define Y, so that Y = ⌊y⌋ with y = (a'/b) · 2^12. The
+product a_t · R · 2^12 is formed exactly (16 × 16 bits) and its integer part is
+the estimate Ỹ. Then
+
+.. math::
+
+   y - \tilde{y} = 2^{12} \left( \frac{a' - a_t}{b} + a_t \left( \frac{1}{b} - R \right) \right).
+
+Both terms are never negative, because truncation only lowers a_t and the table
+never overestimates 1/b, so Ỹ ≤ Y. With a' − a_t < 2^-15, b ≥ 1 and
+a_t ≤ 2 − 2^-15,
+
+.. math::
+
+   E_{\mathrm{approx}} = y - \tilde{y}
+   < 2^{12} \left( 2^{-15} + 2\,\varepsilon_R \right)
+   = 0.125 + 0.6625 = 0.7875.
+
+Because the bound is linear in a_t, its largest value for each b is at the top
+value of a_t, and the generator evaluates it exactly at every one of the 8192
+values of b. The largest value it finds is 0.7802, and the generator stops
+with an error if the bound ever reaches 1. Since y − ỹ < 1,
+
+.. math::
+
+   \tilde{Y} \in \{\, Y - 1,\ Y \,\}.
+
+The unused 0.22 of a unit is the guard of the estimate. With the same bound
+check, a_t with 14 fraction bits gives 0.90, while a_t with 13 fraction bits, a
+32-entry table or a 15-bit reciprocal each take the bound past 1.
+
+5.5 Remainder check
+-------------------
+
+With B' = b · 2^13 (14 bits) and A' = a' · 2^25 (26 bits), the remainder of
+the estimate is
+
+.. math::
+
+   r = A' - \tilde{Y} B' \in [\,0,\ 2B'\,) \subset [\,0,\ 2^{15}\,),
+
+so r is found exactly from the low 15 bits of A' and of Ỹ · B'. The
+difference r − B' lies in [−B', B') and is exact as a 15-bit two's complement
+word, whose sign gives the last bit:
+
+.. math::
+
+   Y = \tilde{Y} + [\,r \ge B'\,], \qquad
+   \text{remainder of } Y = \begin{cases} r - B' & r \ge B' \\ r & r < B' \end{cases}.
+
+The 20 low bits of the normalized sum do not take part in r, because
+⌊⌊A_n / 2^20⌋ / B'⌋ = ⌊A_n / (B' 2^20)⌋. They enter only the sticky bit, which
+is found from the trailing zeros of S (negation keeps the lowest set bit): the
+bits are nonzero when the trailing zero count of S plus the normalization shift
+of A is below 20.
+
+5.6 Widths
+----------
+
+The widths of every intermediate value are listed below.
+
+==========================  =====  ==========================================
+Value                       Bits   Format
+==========================  =====  ==========================================
+magnitude A                 46     integer, up to 2^45
+normalization shift of A    6      0 to 45 (46 for a zero sum)
+trailing zeros of S         6      0 to 46
+normalized sum A'           25     fraction of a', leading one implied
+estimate operand a_t        16     1 integer bit, 15 fraction bits
+normalized weight b         13     fraction of b, leading one implied
+normalization shift of B    4      0 to 13
+table index i, offset j     6, 7   top and low fraction bits of b
+base C_0                    16     LSB 2^-16
+slope C_1                   9      LSB 2^-22 per offset step
+reciprocal R                16     LSB 2^-16, at most 1/b
+product a_t · R             32     Ỹ is bits 31 to 19
+estimate Ỹ, quotient Y      13     integer
+Ỹ · B' and remainders       15     modulo 2^15
+exponent d + 13             6      0 to 58
+kept bits T                 12     11 significand bits and the round bit
+exponent field              6      0 to 46 before the infinity test
+==========================  =====  ==========================================
+
+5.7 Special cases and range
+---------------------------
+
+A set NaN flag gives 0x7E00, a zero weight sum gives 0x0000, and a zero sum
+gives 0x0000, in that order. Any other sum gives the rounded quotient with the
+sign of the sum, so a nonzero quotient that rounds to zero gives 0x0000 or
+0x8000.
+
+The bank bounds every sum by \|S\| ≤ W × 65504 in the same units, so the
+exponent field never exceeds 30 and the rounding never reaches infinity. The
+datapath does not rely on the bound. Every 46-bit sum, −2^45 included, is
+rounded correctly with every nonzero 14-bit weight sum, and a quotient of 65520 or
+more gives infinity with the sign of the sum (0x7C00 or 0xFC00).
+
+5.8 Pipeline
+------------
+
+An entry is taken at a rising edge where ``entry_valid`` and ``entry_ready``
+are both high. The weight sum is normalized ahead of the entry register in the
+take cycle, so ``entry_weight`` must come from a register (the completion queue
+head register). The stages are listed below, with the edge at which each
+register stage loads for the first channel pass.
+
+=======  ==========  ========================================================
+Edge     Stage       Work
+=======  ==========  ========================================================
+0        entry       leading one, fraction and shift of the weight sum, ahead
+                     of the entry register
+1        normalize   table and interpolation, and the negation, leading and
+                     trailing zeros and normalizing shift of each sum
+2        estimate    a_t · R, exponent d, field candidates, subnormal shift
+                     and low sticky bit
+3        remainder   Ỹ · B' modulo 2^15, r and r − B', last bit, sticky bit
+                     and Ỹ + 1
+4        round       quotient select, shift, rounding, packing and special
+                     cases, into the result register
+=======  ==========  ========================================================
+
+Each stage group is clocked through one ``clock_gate``, enabled by the valid
+bit of the data it loads, with ``scan_enable`` as the test enable. The valid
+bits and the in-flight count run on the free clock and are reset by
+``compute_reset``.
+
+The lane count and the resulting rates are given below. ``NORM_CHANNELS`` = 3
+is built as two lanes.
+
+=============  =====  =============================  =========================
+NORM_CHANNELS  Lanes  Entries taken                  Edges from take to result
+=============  =====  =============================  =========================
+4              4      one per cycle                  4 (five register stages)
+2 or 3         2      one every second cycle         5 (six register stages)
+=============  =====  =============================  =========================
+
+With two lanes, channels 0 and 1 pass through the lanes in the cycle after the
+take and channels 2 and 3 in the cycle after that, both from the entry
+register. ``entry_ready`` is therefore low in the cycle after a take, and the
+result of channels 0 and 1 waits one cycle in the result register.
+
+``result_valid`` is a one-cycle pulse. The pipeline never stalls, so an entry
+is taken only when the output FIFO can hold it and everything ahead of it:
+
+.. math::
+
+   \mathtt{fifo\_count} + \mathrm{in\ flight} + 1 \le \mathtt{FIFO\_DEPTH},
+
+where the in-flight count holds the entries taken and not yet signalled by
+``result_valid``. It reaches at most 5 with four lanes and 3 with two.
+``entry_ready`` is also low while ``compute_reset`` is asserted, and it depends
+only on registers (the in-flight count, the pass register and the
+``fifo_count`` register of the texel output), never on ``entry_valid``.
 
 6. Clocks, Resets and Modes
 ===========================
@@ -742,7 +1069,110 @@ instance, so that the straps of a column line up. The rails stop at the
 keep-out, and the M8 and M9 straps continue over it. Static IR drop is held to
 3% per rail at the slow corner, with each SRAM counted at 1.2 mW.
 
-13. References
+13. Reference Model
+===================
+
+The reference model computes the texel that the block must return for a
+request, from the probes that the testbench sends. It is the SystemVerilog
+package ``aniso_model_pkg`` (``model/aniso_model_pkg.sv``). It uses no DPI,
+no file access and no ``real`` arithmetic, so the top-level testbench compiles
+it directly and every result is exact. The product and rounding rules are
+those of the interface datasheet, section 3.
+
+13.1 Functions
+--------------
+
+The package functions are listed below. Sums are two's complement with LSB
+2^-24. Weights and weight sums are unsigned with LSB 2^-10.
+
+=================================================  ==============================================================
+Function                                           Result
+=================================================  ==============================================================
+``product(weight[9:0], color[15:0])``              46-bit sum term: the exact product, its magnitude truncated
+                                                   toward zero at 2^-24, then the color's sign applied.
+                                                   Subnormal colors are included. Zero when the exponent field
+                                                   is 31.
+``not_finite(color[15:0])``                        1 when the exponent field is 31 (NaN or infinity)
+``normalize(sum[45:0], weight_sum[13:0], nan)``    FP16 of sum / weight_sum, rounded to nearest even, subnormals
+                                                   included, after the special cases of the interface
+                                                   datasheet (section 3.3) in their order
+=================================================  ==============================================================
+
+The quotient is formed as an integer division of the sum's magnitude, shifted
+left by 11 bits, by the weight sum. That gives the quotient in units of
+2^-25 and a remainder. The leading one sets the exponent. Eleven significant
+bits are kept above 2^-14, and below it every bit down to 2^-24. The next
+bit is the round bit, and the lower bits with the remainder form the sticky
+bit.
+
+A legal request never exceeds weight_sum x 65504 in any channel, so its
+quotient never overflows. Outside that range the function still rounds to
+nearest even, and a quotient of 65520 or more gives infinity (0x7C00 or
+0xFC00).
+
+13.2 Request accumulation
+-------------------------
+
+The class ``aniso_request`` follows one request. ``new(tag, count)`` opens it,
+``add(weight, color)`` adds one probe, ``complete()`` is 1 once ``arrivals``
+equals ``count``, and ``texel()`` returns the four normalized channels, with
+channel c in bits [16c+15:16c]. Its public fields are listed below.
+
+==============  ==================  ================================================
+Field           Type                Content
+==============  ==================  ================================================
+``tag``         ``logic [15:0]``    return tag
+``count``       ``int unsigned``    expected probes
+``arrivals``    ``int unsigned``    probes added
+``sums[4]``     ``logic [45:0]``    channel sums, wrapping at 46 bits
+``weight_sum``  ``logic [13:0]``    weight sum, wrapping at 14 bits
+``nan_flags``   ``logic [3:0]``     set by a NaN or infinite color in the channel
+==============  ==================  ================================================
+
+13.3 Cross-check
+----------------
+
+The model is checked against results computed by a second, independent
+method. ``scripts/exact_cases.py`` evaluates each case with Python rational
+numbers (``fractions.Fraction``). It rounds by searching the sorted list of
+every finite FP16 value for the nearest one to the exact quotient and takes
+the even pattern on a tie, so it shares no step with the model's bit
+arithmetic. Its random cases come from a fixed seed, so the output is
+reproducible. It writes the case files below to ``tests/cases/``.
+
+=========================  =======  =============================================================
+File                       Lines    Fields (hexadecimal after the label)
+=========================  =======  =============================================================
+``product_cases.txt``      812      label, weight, color, product, not_finite
+``normalize_cases.txt``    1826     label, sum, weight_sum, nan, result
+``request_cases.txt``      110      label, tag, count, weight and color of each probe, texel
+=========================  =======  =============================================================
+
+The product cases cover weights 0, 1 and 1023, every exponent field of both
+signs, subnormal colors, 0 and -0, 65504 and -65504, infinities and NaNs. The
+normalization cases cover every result exponent, subnormal results, the
+boundary at 2^-14, the smallest subnormal and sums that round to it or to
+zero, ties of both parities with the sums one LSB below and above, the
+largest result at a sum of W x 65504 of either sign, weight sums of 1 and
+16368, a sum of 1, the special cases and negative sums. Each file also has a
+few hundred random cases. The request cases hold up to 16 probes each,
+including 16 probes of weight 1023 at 65504.
+
+``tests/run_model_check.sh`` regenerates the case files under
+``build/model/`` and requires them to equal the committed files byte for
+byte. It then builds ``tests/model_check_tb.sv`` with Verilator and runs it.
+The testbench applies every case to the package, prints one line for each
+mismatch and ends with the counts of passed and failed cases. Each request is
+added in its given order and again in reverse order, and both must give the
+expected texel. A mismatch, a line that does not parse or a missing file
+fails the run with a nonzero exit status.
+
+The model and the case generator were written from the same reading of the
+rules, so a misreading common to both would pass this check. The request
+cases are legal requests, so the wrap of the sums and of the weight sum is
+not exercised.
+
+14. References
 ==============
 
 The document below is cited by title and section.
