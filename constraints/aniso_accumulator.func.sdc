@@ -103,6 +103,12 @@ set_output_delay {*}$compute_clock  -min 0    [get_ports scan_enable_out]
 # Asynchronous inputs
 # ============================================================================
 
+# Timing starts a path only at an input with a delay, so each asynchronous
+# input gets a zero delay on the clock of its first register. The bounds
+# below then replace the check against that clock.
+set_input_delay 0 -clock clk     [get_ports {rst_n strap_id*}]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
 # Each reset pin feeds only the first stage of its own synchronizers. The
 # bound keeps the wire within one clk period of them.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
@@ -164,6 +170,7 @@ if {[llength $lockup_latches]} {
   # scan_in feeds the first SI pin from the previous instance's reg_clk lockup
   # latch, asynchronous to clk here, so it is bounded as an asynchronous input
   # in place of the 6500 ps shift budget.
+  set_input_delay 0 -clock clk [get_ports scan_in]
   set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in]
   # No hold check on that asynchronous input.
   set_false_path -hold -from [get_ports scan_in]

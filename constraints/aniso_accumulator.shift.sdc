@@ -107,6 +107,12 @@ set_output_delay {*}$compute_clock  -min 0    [get_ports scan_enable_out]
 # Asynchronous inputs
 # ============================================================================
 
+# Timing starts a path only at an input with a delay, so each asynchronous
+# input gets a zero delay on the clock of its first register. The bounds
+# below then replace the check against that clock.
+set_input_delay 0 -clock clk     [get_ports {rst_n strap_id*}]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+
 # Each reset pin feeds only the first stage of its own synchronizers. The
 # bound keeps the wire within one clk period of them.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

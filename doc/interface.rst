@@ -67,7 +67,10 @@ and described again is summed into the new request.
 
 A register reset (``reg_rst_n``) clears the chain registers, so every
 ``chain_out_*`` output is zero while it lasts, and it clears the ``clk`` side
-of the register handshake. ``req`` and ``ack`` therefore both return to idle,
+of the register handshake. The chain registers are cleared at the last edge
+of the reset, so the ``chain_out_*`` outputs are still zero in the first
+``reg_clk`` cycle after it ends and pass the ``chain_in_*`` fields from the
+second. ``req`` and ``ack`` therefore both return to idle,
 and an access in progress is abandoned. A write whose access was already made
 in the ``clk`` domain stays written. The registers of the compute domain
 (control, slot limit, counters) and all traffic on the compute ports are not

@@ -317,9 +317,15 @@ module normalizer #(
     // negation. It is one too large only for a negative power of two, whose
     // leading one then lands in bit 46 with zeros below it. An all-zero
     // word counts 46.
-    assign sum_shift    = leading_zeros({ones_complement, 1'b1, 17'd0});
-    assign sum_reversed = {<<{sum}};
-    assign trailing     = leading_zeros({sum_reversed, 1'b1, 17'd0});
+    assign sum_shift = leading_zeros({ones_complement, 1'b1, 17'd0});
+    assign trailing  = leading_zeros({sum_reversed, 1'b1, 17'd0});
+
+    // Bit order reversed by wiring, since Icarus has no streaming operator
+    always_comb begin
+      for (int position = 0; position < 46; position++) begin
+        sum_reversed[position] = sum[45 - position];
+      end
+    end
 
     // Largest shifts first, since the tree settles their bits first
     always_comb begin
