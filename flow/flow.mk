@@ -115,7 +115,7 @@ $(PLACE_DB): $(STAMPS)/place
 place: $(PLACE_DB)
 
 flow-check: $(PLACE_DB)
-	$(OPENROAD) $(REPO_DIR)/scripts/check_floorplan.tcl $(PLACE_DB)
+	CHECK_DB=$(PLACE_DB) $(OPENROAD) $(REPO_DIR)/scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -148,4 +148,32 @@ $(STAMPS)/final: $(ROUTE_DB) FORCE
 $(FINAL_DB): $(STAMPS)/final
 	$(call run_steps,$(FINAL_STEPS))
 
-final: $(FINAL_DB)
+# The KLayout technology names its LEFs by absolute path, so the DEF can be
+# streamed from the build folder without losing its vias. The kit has no
+# layout for the SRAM, which GDS_ALLOW_EMPTY lets through as an empty cell.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FINAL_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) \
+	  --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz \
+	  -rd design_name=aniso_accumulator \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+final: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds

@@ -52,7 +52,11 @@ proc leaf_nets {root_net} {
     }
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
+      # Dummy loads of the tree builder drive nothing
       set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
       set below [leaf_nets $output]
       if {[llength $below] == 0} {
         lappend leaves [list $output $inst]
@@ -109,5 +113,32 @@ sta::redirect_file_begin [stage_report cts.clock.rpt]
 report_clock_latency -clocks {clk reg_clk} -include_internal_latency
 report_clock_skew
 sta::redirect_file_end
+
+# Insertion and skew over every sink at SS, SRAM clock pins included
+# (limits 350 ps and 80 ps). Clock gates are no sinks.
+proc measure_clock {clock} {
+  set sinks [dict create]
+  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  if {$clock eq "clk"} {
+    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] -filter "name == rclk || name == wclk"] {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set arrivals {}
+  dict for {name pin} $sinks {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest   [lindex $arrivals end]
+  puts [format "cts: %s %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $clock \
+    [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+}
+measure_clock clk
+measure_clock reg_clk
 
 write_db [stage_db 4_cts]

@@ -8,8 +8,6 @@ open_stage 5_1_global_route
 
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc [stage_report detail_route.drc.rpt] \
   -droute_end_iter 64 \
   -verbose 1

@@ -43,7 +43,7 @@ set core_target [expr {($cell_area + $macro_area) / $utilization + $keepout_size
 # Die height H solves (1.5 H - 2 margin) (H - 2 margin) = core area
 set die_height_estimate [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_target))) / 3}]
 
-# Core height is an even number of rows, so both core edges lie on VSS rails
+# Core height is an even number of rows, so both core edges carry one net
 set core_height [expr {2 * $row_height * ceil(($die_height_estimate - 2 * $margin) / (2 * $row_height))}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {$site_width * ceil(1.5 * $die_height / $site_width)}]
@@ -64,14 +64,20 @@ puts [format "floorplan: core %.3f x %.3f um (%.1f um2 against %.1f), die %.3f x
 # Keep-out for the process and thermal monitor
 # ----------------------------------------------------------------------------
 # Centred at (0.60 W, 0.45 H) of the outline: a hard placement blockage and
-# obstructions on M1 to M4. Rows are cut around it with the macros.
-set keepout_x [expr {0.60 * $die_width  - $keepout_size / 2}]
-set keepout_y [expr {0.45 * $die_height - $keepout_size / 2}]
+# obstructions on M1 to M4. Rows are cut around it with the macros. It is
+# 45 rows (12.15 um) tall and its edges lie on row centre lines, because a
+# rail within spacing of the M1/M2 obstruction is trimmed over its width and
+# the cells beside it lose their supply (PSM-0069).
+set keepout_width  $keepout_size
+set keepout_height [expr {45 * $row_height}]
+set keepout_x [expr {0.60 * $die_width - $keepout_width / 2}]
+set keepout_rows [expr {round((0.45 * $die_height - $keepout_height / 2 - $margin) / $row_height - 0.5)}]
+set keepout_y [expr {$margin + ($keepout_rows + 0.5) * $row_height}]
 set keepout_box [list \
   [expr {round($keepout_x * $dbu)}] \
   [expr {round($keepout_y * $dbu)}] \
-  [expr {round(($keepout_x + $keepout_size) * $dbu)}] \
-  [expr {round(($keepout_y + $keepout_size) * $dbu)}]]
+  [expr {round(($keepout_x + $keepout_width) * $dbu)}] \
+  [expr {round(($keepout_y + $keepout_height) * $dbu)}]]
 
 set keepout [odb::dbBlockage_create $block {*}$keepout_box]
 foreach layer {M1 M2 M3 M4} {
@@ -79,6 +85,6 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" $keepout_x $keepout_y \
-  [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+  [expr {$keepout_x + $keepout_width}] [expr {$keepout_y + $keepout_height}]]
 
 write_db [stage_db 2_1_floorplan]

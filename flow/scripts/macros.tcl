@@ -94,7 +94,8 @@ close $grid_file
 # Rows and tapcells
 # ----------------------------------------------------------------------------
 # cut_rows leaves placement blockages alone, so the rows through the keep-out
-# are split at its edges here. The follow-pin rails then stop there too.
+# are split here, two sites short of its edges. The follow-pin rails then stop
+# there too, clear of the M1 and M2 obstructions.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     set keepout [$blockage getBBox]
@@ -111,8 +112,8 @@ foreach row [$block getRows] {
   set name  [$row getName]
   set orient [$row getOrient]
   lassign [$row getOrigin] x0 y0
-  set west_sites [expr {([$keepout xMin] - $x0) / $pitch}]
-  set east_x0    [expr {$x0 + $pitch * int(ceil(double([$keepout xMax] - $x0) / $pitch))}]
+  set west_sites [expr {([$keepout xMin] - $x0) / $pitch - 2}]
+  set east_x0    [expr {$x0 + $pitch * (int(ceil(double([$keepout xMax] - $x0) / $pitch)) + 2)}]
   set east_sites [expr {([$box xMax] - $east_x0) / $pitch}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {

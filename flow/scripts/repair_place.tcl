@@ -15,8 +15,13 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 
+# The functional SDC holds scan_enable_in at 0, which hides its tree from
+# repair_design (4.4 ns of slew at the tile buffers in the first run). The
+# case is lifted for electrical repair only.
+unset_case_analysis [get_ports scan_enable_in]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_enable_in]
 detailed_placement
 
 # ----------------------------------------------------------------------------

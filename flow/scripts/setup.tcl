@@ -96,9 +96,9 @@ proc report_stage_timing {name} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
-  report_checks -path_delay max -corner ss -format full_clock_expanded \
+  report_checks -path_delay max -corner ss -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -corner ff -format full_clock_expanded \
+  report_checks -path_delay min -corner ff -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
   report_design_area
   sta::redirect_file_end
