@@ -14,8 +14,8 @@ second review of the revised architecture found three more cases.
 
 Each finding gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A bench run is named by the
-testbench's plusarg. No test or run has been made yet, so every status reads
-"not yet run".
+testbench's plusarg, and its status is the result of that run on the present
+RTL. Implementation runs are named as in the run records.
 
 1. First Review
 ===============
@@ -39,20 +39,23 @@ The findings of the first review are listed below.
        request, completes that request again with its old tag and frees the
        slot, so the new tag never returns.
      - serious
-     - A slot is initializing from the acceptance of its descriptor at the
-       pins until its INIT is written. A probe of an initializing slot is held
-       and stops new issue to its bank until then (specification, section
-       4.1).
+     - A slot is initializing from the move of its descriptor into the INIT
+       queue until its INIT is written, and the steering also treats a slot
+       whose descriptor is still in the skid register as initializing. A
+       probe of an initializing slot is held and stops new issue to its bank
+       until the cycle in which its INIT is certain to be written, at most six
+       cycles (specification, section 4.1).
      - bench run ``hazards``
-     - not yet run
+     - ``hazards`` passes
    * - DR-2
      - With ``texel_ready`` registered before use, the pattern 0, 1, 1, 1, 0
        over texels A, B and C delivers A twice and loses C.
      - minor
      - ``texel_ready`` is the one input used before a register. It drives only
-       the load of the output FIFO head and its pop.
+       the load of the texel output register and the pop of the store behind
+       it.
      - bench run ``backpressure``
-     - not yet run
+     - ``backpressure`` passes
    * - DR-3
      - Instance k ends its scan chain on a ``reg_clk`` flop and instance k+1
        starts on a ``clk`` flop. The ``clk`` tree is later than the
@@ -74,7 +77,7 @@ The findings of the first review are listed below.
        synchronized into ``clk``, not by ``rst_n``. A request not yet served
        waits for the compute reset to end and is served once.
      - bench run ``resets``
-     - not yet run
+     - ``resets`` passes
    * - DR-5
      - Slot 6 expects two probes. Probe 2 and an extra probe 3 arrive
        together, and probe 3, held one cycle by the bank conflict, passes the
@@ -85,7 +88,7 @@ The findings of the first review are listed below.
      - In P2, a probe whose slot completed in either of the two previous
        cycles in its bank is dropped and counted as a protocol error.
      - bench run ``hazards``
-     - not yet run
+     - ``hazards`` passes
    * - DR-6
      - The synchronized reset asserts at one edge, but a registered ready
        clears only at the next. A descriptor offered in between is accepted
@@ -94,7 +97,7 @@ The findings of the first review are listed below.
      - Every ready and valid output is its register ANDed with the inverted
        synchronized reset, so no transfer is accepted in any cycle of reset.
      - bench run ``resets``
-     - not yet run
+     - ``resets`` passes
    * - DR-7
      - The M2 rails and the M8 straps both run horizontally, so via stacks
        from M2 to M8 reach only the rails that lie under a strap of their
@@ -102,11 +105,13 @@ The findings of the first review are listed below.
        and IR drop cannot be computed.
      - serious
      - Via stacks run from every M9 strap to the M2 rail of its net at each
-       crossing and to the SRAMs' M4 supply strips. M8 spreads current
-       sideways.
+       crossing and to the SRAMs' M4 supply strips. M8 runs only over the
+       keep-out, because a stack from M9 to a rail cannot pass an M8 strap
+       (specification, section 12).
      - CI floorplan check (flow's unconnected-supply check), signoff grid
        and ir checks
-     - not yet run
+     - CI floorplan check passes on run ``place-3`` (``check_power_grid`` on
+       both nets)
    * - DR-8
      - With 3.5 ns input and output delays each instance may use 6.47 ns, so
        the chain path from one instance's register to the next instance's
@@ -123,10 +128,12 @@ The findings of the first review are listed below.
      - not rated
      - Not adopted. The 52,000 cells are an estimate of placed cells, and
        synthesis settings alone move the count by half. The placed count is
-       tracked against 52,000 by the project's own figure, and
-       ``NORM_CHANNELS`` is set at the first synthesis to come nearest it.
+       tracked against 52,000 by the project's own figure.
+       ``NORM_CHANNELS`` = 4 is kept, because the single-probe rate needs
+       four lanes (specification, section 3.4).
      - first synthesis and placement cell counts
-     - not yet run
+     - first synthesis 52,564 cells (``synth-3``), placed 51,188
+       (``place-3``)
    * - DR-10
      - A clock tree with 450 ps of insertion or 120 ps of skew would still
        pass sign-off.
@@ -136,7 +143,8 @@ The findings of the first review are listed below.
        insertion (at most 350 ps) and skew (at most 80 ps) over every sink,
        and an unmet figure stands in ``signoff/pending``.
      - project clock tree script
-     - not yet run
+     - clock tree runs so far miss the skew target (151 ps against 80 ps at
+       SS, trial run ``cts-1``), open
    * - DR-11
      - Eight queue entries of 218 bits are 1,744 flops, about 850 um2 with
        their multiplexers, 93% of the 915 um2 region first planned. The
@@ -144,9 +152,10 @@ The findings of the first review are listed below.
      - minor
      - The queue region is x 0.15 to 0.40 and y 0.2 to 0.8 of the outline.
        The register column is x 0.90 to 1, outside the texel rows. The ten
-       entries of R2-1 fill about 46% of the new region (estimate).
+       entries of R2-1 fill about 48% of the new region at the outline of
+       run ``place-3`` (estimate).
      - placement density map of the first placed run
-     - not yet run
+     - placement of run ``place-3`` (picture ``runs/placed.png``)
 
 2. Second Review
 ================
@@ -170,10 +179,11 @@ The cases of the second review are listed below.
        are in P1 and P2. Six completions then arrive for four free entries,
        and two texels are lost.
      - serious
-     - The queue has ten entries, and the steering issues only when six are
-       free (specification, section 4.5).
+     - The queue has ten entries (a head register and nine behind it), and
+       the steering issues only when six are free (specification, section
+       4.5).
      - bench run ``backpressure``
-     - not yet run
+     - ``backpressure`` passes
    * - R2-2
      - After a compute reset, credits restart from slot 0. A probe of a
        request from before the reset, or a descriptor sent on an old credit,
@@ -186,7 +196,7 @@ The cases of the second review are listed below.
      - bench run ``resets``, which checks that credits restart from slot 0
        and that the block's state is cleared. The software rule itself
        cannot be tested at the block.
-     - not yet run
+     - ``resets`` passes
    * - R2-3
      - With 6.5 ns constraints on every scan port, ``scan_out`` cannot meet
        its output delay, because it comes from a latch transparent while the

@@ -79,9 +79,9 @@ changed.
 2. Ports
 ========
 
-Ports are grouped by interface below. Every input except ``texel_ready`` is
-registered at the pin, and every output comes from a register (a valid or
-ready through its reset gate). Budgets are external delays against the mean
+Ports are grouped by interface below. Every input except ``texel_ready`` reaches a
+register through a few gates at most, and every output comes from a register
+(a valid or ready through its reset gate). Budgets are external delays against the mean
 clock arrival at the port registers.
 
 ======================  =====  =====  ========  ======  ============================================
@@ -159,9 +159,10 @@ rises above it.
 
 The address unit sends a descriptor only for a slot whose credit it holds,
 and transfers it no later than the first probe of that slot (the same cycle
-is allowed). A
-descriptor is accepted at the pins and its slot turns initializing in that
-cycle. ``desc_ready`` is high in every cycle out of reset except while the
+is allowed). Probes see a slot as initializing from the cycle after its
+descriptor is accepted at the pins, which covers a probe transferred in the
+same cycle, and the STATUS register counts the slot one cycle later.
+``desc_ready`` is high in every cycle out of reset except while the
 descriptor skid register is full, so one descriptor per cycle can be accepted
 for as long as the INIT queues drain.
 
@@ -180,8 +181,9 @@ its skid register is full. Ports are held when:
 - both head probes address one bank (equal ``slot[0]``). One is held for a
   cycle. Priority alternates after each such conflict, starting with port 0
   after reset;
-- the head probe's slot is initializing. The probe waits until its INIT is
-  written (at most seven cycles), and its bank issues no other probe meanwhile;
+- the head probe's slot is initializing. The probe issues in the cycle in
+  which its INIT is written, at most six cycles after it reached the head of
+  its port, and its bank issues no other probe meanwhile;
 - the completion queue has fewer than six free entries. Neither port issues.
 
 A probe of a busy slot is summed. A probe that arrives when its request has
@@ -246,7 +248,7 @@ Situation                                          Outcome
 two probes of one slot in consecutive cycles       both are summed; the second adds to the first's result
 two probes of one slot in one cycle, both ports    same bank: one is held for a cycle, then both are summed
 both heads on one bank                             one port is held; alternating priority, port 0 first
-probe of an initializing slot                      held until the INIT is written, then summed
+probe of an initializing slot                      held until its INIT is written, then summed
 probe in the same cycle as its descriptor          accepted, and held until the INIT is written
 descriptor while the INIT queue of its bank is     the descriptor waits in the skid register;
 full                                               ``desc_ready`` falls when that register is full

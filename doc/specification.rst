@@ -15,8 +15,9 @@ banks. When the last probe of a request has been added, the four channel sums
 are divided by the weight sum and rounded to FP16.
 
 The block is hardened once as a flat macro, ``aniso_accumulator``, in ASAP7 at
-800 MHz. It contains about 52,000 standard cells (an estimate, not yet
-measured) and ten 32 x 46 two-port SRAMs. The chip places it 384 times, four
+800 MHz. It contains ten 32 x 46 two-port SRAMs and about 52,000 standard
+cells by the first estimate. Synthesis run ``synth-3`` gives 52,564 standard
+cells, and placement run ``place-3`` places 51,188 (53,438 with taps). The chip places it 384 times, four
 per shader cluster in an abutted column. There is one level and no hardened
 partition, so the port budgets and the IR-drop limit are not split between
 levels.
@@ -40,12 +41,12 @@ Module                     Function
 ``descriptor_intake``      descriptor skid register, one INIT queue of four entries per bank
 ``probe_port`` (x2)        two-entry skid register per probe port
 ``probe_steering``         bank choice by ``slot[0]``, conflict, INIT and queue holds
-``accumulator_bank`` (x2)  five SRAMs of one bank, INIT and ACCUM pipeline, bypass, completion
+``accumulator_bank`` (x2)  five SRAMs of one bank, INIT and ACCUM pipeline, fresh flags, bypass
 ``probe_product`` (x4)     per bank and channel, FP16 color times weight, exact
-``completion_queue``       ten-entry queue of completed requests from both banks
+``completion_queue``       head register and nine-entry store of completed requests
 ``slot_credit``            slot states, credit issue, protocol error detection
 ``normalizer``             reciprocal, division, rounding to FP16, ``NORM_CHANNELS`` lanes
-``texel_output``           eight-entry output FIFO and texel port
+``texel_output``           texel output register and seven-entry store, eight entries in all
 ``register_chain``         chain registers, strap decode, four-phase handshake
 ``register_file``          control, slot limit, status and event counters
 ``sram_2port_32x46``       wrapper of the ``fakeregfile_32x46`` macro
@@ -240,39 +241,48 @@ Stage        Unit                  Work
 skid         ``probe_port``        the probe is written into the port's skid register
 steering     ``probe_steering``    bank by ``slot[0]``, slot state check, conflict, INIT and
                                    completion queue holds, issue to the bank's P1 register
-P1           ``accumulator_bank``  four products (magnitude, sign, not-finite), SRAM read
-                                   address to all five macros
+P1           ``accumulator_bank``  four products (magnitude, sign, not-finite), fresh flag,
+                                   SRAM read of all five macros at the end of the cycle
 P2           ``accumulator_bank``  read data or bypass, zero select, four 46-bit adds,
                                    meta update, completion test, write-back or queue entry
-queue        ``completion_queue``  up to two entries written and one read per cycle
-N1 to N6     ``normalizer``        reciprocal, quotients, remainder check, rounding
-output       ``texel_output``      output FIFO, its head drives the texel port
+queue        ``completion_queue``  up to two entries written and one read per cycle, head
+                                   register loaded straight from a bank when the store is empty
+normalizer   ``normalizer``        entry, normalize, estimate, remainder and result
+                                   registers (section 5.8)
+output       ``texel_output``      output register, which drives the texel port
 ===========  ====================  ==========================================================
 
 3.2 Latency
 -----------
 
-The latency of the last probe of a request is counted without contention, from
-the cycle in which the probe is at the pins to the cycle in which its texel is
-at the pins, both included. The cycles are listed below.
+The latency of the last probe of a request is counted without contention, as
+in ``doc/interface.rst``, section 3.6, from the edge at which the probe
+transfers at the pins to the edge at which its texel transfers with
+``texel_ready`` high. The register loaded at each edge is listed below for
+``NORM_CHANNELS`` = 4.
 
-=======  ================================================================================
-Cycle    Work
-=======  ================================================================================
-1        last probe at the pins, written into the probe skid register
-2        steering, issue into the P1 register
-3        P1, products and the SRAM read address, sampled at the end of the cycle
-4        P2, read data, add and completion test, entry written to the completion queue
-5        entry at the queue head (written there directly when the queue is empty),
-         taken by N1
-6 to 11  normalizer stages N1 to N6, the result written into the output FIFO
-12       texel at the pins from the FIFO head, ``texel_valid`` high
-=======  ================================================================================
+=====  ===============================================================================
+Edge   Register loaded
+=====  ===============================================================================
+0      probe transfers into the head register of its port
+1      steering issues the probe into the P1 register
+2      P2 register, after the products and the SRAM read of P1
+3      completion queue head register, loaded straight from the bank's P2 sum and
+       completion test when the store is empty
+4      normalizer entry register, the entry taken in the cycle after edge 3
+5      normalize register
+6      estimate register
+7      remainder register
+8      result register, ``result_valid`` high in the next cycle
+9      texel output register, loaded straight from the result when the store is empty
+10     texel transfers at the pins
+=====  ===============================================================================
 
-The count is 12 cycles against the limit of 16. The four spare cycles are
-kept for normalizer timing. A normalizer stage added later costs one of them
-and one output FIFO entry (section 4.7). The testbench measures the figure in
-its run ``latency``.
+The count is 10 cycles against the limit of 16, and the testbench measures
+10 in its run ``latency`` (``FIGURE last_probe_latency_cycles``). With two
+normalizer lanes the second pass adds one edge, which gives 11 (from the
+RTL, not measured). The six spare cycles are kept for timing, and a
+normalizer stage added later costs one of them.
 
 3.3 Throughput
 --------------
@@ -296,13 +306,35 @@ workload, because one request completes per 1 to 16 probes and the normalizer
 takes one entry per cycle.
 
 For single-probe requests, descriptor intake accepts one descriptor per cycle.
-Every probe completes in P2 and writes nothing back, so the meta write port is
-free in every cycle and no INIT waits. The normalizer takes one entry per
-cycle with ``NORM_CHANNELS`` = 4, which gives one texel per cycle. With
-``NORM_CHANNELS`` = 2 it takes one entry every second cycle, the completion
-queue fills to the issue rule of section 4.5, and the rule paces the probes to
-one texel every second cycle. The testbench measures both rates in its runs
-``workload`` and ``single``.
+Every probe completes in P2 and writes nothing back, so no ACCUM takes the meta
+write port and every INIT is written in the cycle in which it reaches the head
+of its queue. The normalizer takes one entry per cycle with ``NORM_CHANNELS``
+= 4, which gives one texel per cycle. With ``NORM_CHANNELS`` = 2 it takes one
+entry every second cycle, the completion queue fills to the issue rule of
+section 4.5, and the rule paces the probes to one texel every second cycle.
+
+The measured rates are listed below. Both come from the testbench on the
+present RTL with ``NORM_CHANNELS`` = 4.
+
+==============================  ====================  ===========  ===========
+Rate                            Run                   Required     Measured
+==============================  ====================  ===========  ===========
+probes per 1,000 cycles         ``workload``          1,400        1,437
+single-probe texels per 1,000   ``single``            1,000        1,000
+==============================  ====================  ===========  ===========
+
+The sustained rate of 1.437 probes per cycle lies 4.2% below the bound of
+1.5, inside the 6.7% left for INIT holds.
+
+3.4 Lane count
+--------------
+
+``NORM_CHANNELS`` = 4 is required, because the single-probe rate of one texel
+per cycle needs four lanes, and two lanes give one texel every second cycle.
+Two lanes synthesize to 45,898 cells (run ``synth-nc2``) against 52,564 with
+four (run ``synth-3``). The estimate of 52,000 counts placed cells, and four
+lanes place at 51,188 standard cells without taps (run ``place-3``), so four
+lanes also meet the size estimate. Two lanes have not been placed.
 
 4. Units
 ========
@@ -310,34 +342,54 @@ one texel every second cycle. The testbench measures both rates in its runs
 4.1 Descriptor intake and INIT
 ------------------------------
 
-A descriptor is taken into the descriptor skid register and moved to the INIT
-queue of bank ``slot[0]``, which holds four entries. ``desc_ready`` is low
-only while the skid register is full. The slot turns initializing in the cycle
-in which its descriptor is accepted at the pins, and busy when its INIT is
-written.
+A descriptor is taken into the descriptor skid register. In the next cycle
+``slot_credit`` checks it there (section 4.6), and a legal descriptor moves to
+the INIT queue of bank ``slot[0]``, which holds four entries, as soon as that
+queue has a free entry at the start of the cycle. An illegal one is dropped
+from the skid register in that cycle. ``desc_ready`` is a register, set for
+the next cycle unless the skid register will then hold a descriptor whose
+INIT queue is full. It is therefore low only while the skid register holds a
+descriptor whose INIT queue is full, which includes an illegal descriptor
+that is dropped in that cycle.
+
+The slot turns initializing at the edge at which its descriptor leaves the
+skid register for the INIT queue, and busy at the edge at which its INIT is
+written. The
+steering also treats a slot whose descriptor is still in the skid register as
+initializing, so a probe that transfers with or after its descriptor is held
+from the start (DR-1).
 
 An INIT writes the slot's meta word with a zero weight sum, a zero arrival
 count, clear NaN flags, the expected count and the tag. It uses the bank's
 meta write port only, in a cycle in which no ACCUM writes. The channel words
-are not written, because the first probe after an INIT sees an arrival count
-of zero and adds to zero instead of the stale channel words.
+are not written. Instead, the INIT sets the slot's fresh flag, one flop per
+slot in each bank. The flag is read in P1 and registered into P2, where it
+selects zero in place of the stale channel words, and it is cleared when the
+slot's first probe leaves P1. The zero select therefore does not wait for the
+arrival count read from the SRAM.
 
 A probe whose slot is initializing is held at the head of its port, wherever
-its descriptor waits (skid register, INIT queue or write), and its bank issues
-no other probe meanwhile. The hold is bounded as follows. The bank's P1 and P2
-may each hold an ACCUM that writes the meta macro, so the meta write port is
-free from the third cycle of the hold. From then on one INIT is written per
-cycle.
+its descriptor waits (skid register or INIT queue), and its bank issues no
+other probe meanwhile. The steering releases the probe in the cycle in which
+its INIT is certain to be written, that is when the INIT is at the head of its
+queue and the bank's P2 is empty. The probe then reads the SRAM one edge after
+that write. Cycle 1 below is the first cycle in which the probe is at its
+head. The bank's P1 and P2 may each hold an ACCUM that writes the meta macro,
+so P2 is empty from cycle 3 on, and from then on one INIT is written per cycle.
 
 .. code-block:: text
 
-   descriptor in its bank's INIT queue:     2 + 4 INITs      = 6 cycles
+   descriptor last in a full INIT queue:    INITs in cycles 3 to 6, release in 6  = 5 cycles held
    descriptor in the skid register behind
-   a full INIT queue:                       2 + 4 + 1 INITs  = 7 cycles
+   a full INIT queue:                       moves to the queue in cycle 4,
+                                            INIT and release in cycle 7            = 6 cycles held
 
-The first case is the INIT queue depth plus two cycles. The second case adds
-the INIT of the descriptor that still waits in the skid register, so a probe
-is held for at most seven cycles.
+The descriptor in the skid register moves in cycle 4, because the first INIT
+frees a queue entry only at the end of cycle 3. A probe therefore waits for
+its INIT for at most the INIT queue depth plus two cycles, six cycles. The
+bound covers the wait for its own INIT only. A probe also waits while another
+probe of its bank is held, for a bank conflict and for the completion queue
+rule of section 4.5.
 
 4.2 Probe steering
 ------------------
@@ -347,7 +399,8 @@ probe of each port to bank ``slot[0]``. When both heads address one bank, one
 port is held for a cycle, and priority alternates after each conflict. The
 steering holds a port for an initializing slot (section 4.1) and both ports
 under the completion queue rule (section 4.5). A probe whose slot is free or
-credited is dropped and counted as a protocol error.
+credited, and whose descriptor is not in the skid register, is dropped and
+counted as a protocol error.
 
 The steering reads the slot state one cycle before P1, so a probe can pass
 that check up to two cycles after its slot has completed (section 4.3).
@@ -360,7 +413,9 @@ issues at most one ACCUM per cycle. The SRAM read at the end of P1 and the
 write at the end of P2 form a one-cycle read-modify-write. A probe of the same
 slot in the next cycle reads the SRAM at the edge at which the previous result
 is written, so its P2 takes that result from the write-back register instead.
-A probe two or more cycles later reads the SRAM normally.
+The bypass select is registered into P2 when the probe in P1 has the slot of
+the probe in P2. A probe two or more cycles later reads the SRAM normally. The
+first probe after an INIT adds to zero by its fresh flag (section 4.1).
 
 Two paths must close in one cycle. These are the loop from the write-back
 register through the bypass multiplexer and the 46-bit adder back to that
@@ -378,8 +433,10 @@ only one.
    = 925 ps  bypass multiplexer, zero select, 46-bit add, wiring to and from the macros
 
 The completion test is ``arrival + 1 == expected``. A completing probe does
-not write back. Its four sums, weight sum, NaN flags and tag go to the
-completion queue, and the write-back register is marked invalid for bypass.
+not write back to the SRAMs. Its four sums, weight sum, NaN flags and tag go
+to the completion queue. The write-back register is loaded by every probe in
+P2, the completing one included, and is not marked invalid. A probe of the
+same slot that would take it by bypass is dropped by the check below.
 The stale SRAM word of a completed slot must never complete again. A probe
 that passed the steering check in the cycle of a completion or in the cycle
 before reaches P2 one or two cycles after it. In P2, a probe whose slot
@@ -418,9 +475,15 @@ Bits     Field
 4.5 Completion queue and issue rule
 -----------------------------------
 
-The completion queue holds ten entries of 218 bits, 2,180 flops. It accepts up
-to two entries per cycle, the even bank's first, and gives one per cycle to
-the normalizer. An entry written into an empty queue goes straight to its head.
+The completion queue holds ten entries of 218 bits, 2,180 flops. These are a
+head register, which feeds the normalizer, and a store of nine entries behind
+it. The queue accepts up to two entries per cycle, the even bank's first, and
+gives one per cycle to the normalizer. Every completion is written into the
+store. The head register takes the oldest stored entry, or the bank's entry
+straight from P2 when the store is empty, whose copy in the store is then
+skipped. An entry therefore reaches the normalizer
+one edge after its completion. The occupancy count (``queue_count``, also
+STATUS bits 11:8) counts the head register and the store, up to ten.
 
 The steering issues no probe in a cycle that starts with fewer than six free
 entries. The normalizer may stop taking entries for any number of cycles under
@@ -451,32 +514,42 @@ pairs fill the queue to exactly ten.
 
 ``slot_credit`` keeps the state of each of the 64 slots (free, credited,
 initializing, busy) in two bits. It sends at most one credit per cycle, for
-the lowest free slot below the slot limit, while the enable is set. A slot is
-free again when its last probe completes, since its sums then live in the
-completion queue. The unit also detects the descriptor errors of
-``doc/interface.rst``, section 3.4.
+the lowest free slot below the slot limit, while the enable is set. A slot
+turns credited at the edge that raises its ``credit_valid`` pulse,
+initializing when its descriptor moves to the INIT queue, busy when its INIT
+is written, and free again when its last probe completes, since its sums then
+live in the completion queue. The count of initializing and busy slots (STATUS
+bits 6:0) follows the same events. The unit also detects the descriptor errors
+of ``doc/interface.rst``, section 3.4, while the descriptor is in the skid
+register, one cycle after it was accepted at the pins.
 
 4.7 Texel output and the normalizer's room rule
 -----------------------------------------------
 
-The texel output is an eight-entry FIFO whose head drives the texel port.
-``texel_ready`` is the one input used before a register. It drives only the
-load of the head and the pop of the FIFO, a few gates inside its budget, so it
-fans out to no pipeline enable. A registered ``texel_ready`` would duplicate
-or drop texels, or halve the rate.
+The texel output holds eight entries. These are the texel output register,
+which drives the texel port, and a store of seven entries behind it. Every result is
+written into the store. The output register takes the oldest stored texel, or
+the normalizer's result straight away when the store is empty. ``texel_ready``
+is used in the cycle in which it arrives. It drives only the load of the output
+register and the pop of the store, a few gates inside its budget, so it fans
+out to no pipeline enable and the store write never depends on it. A
+registered ``texel_ready`` would duplicate or drop texels, or halve the rate
+(DR-2).
 
-The normalizer has no stall. It takes an entry only when the FIFO has room for
-that entry and for everything in its stages, that is when
+The normalizer has no stall. It takes an entry only when the output FIFO has
+room for that entry and for everything in its stages, that is when
 
 .. code-block:: text
 
    fifo_count + in_flight + 1 <= 8
 
-where ``fifo_count`` is the registered FIFO occupancy and ``in_flight`` counts
-the entries in N1 to N6. With ``texel_ready`` high, the FIFO holds only the
-texel at its head, which leaves in the same cycle as the next one is written,
-and the six stages are full. The sum is 1 + 6 + 1 = 8, so eight entries keep
-one texel per cycle, and each added normalizer stage needs one more entry.
+where ``fifo_count`` is the registered occupancy of the output register and
+the store, and ``in_flight`` counts the entries taken and not yet delivered
+(section 5.8). With ``texel_ready`` high and one entry taken per cycle, the
+FIFO holds only the texel in the output register, which leaves in the same
+cycle as the next result arrives, and ``in_flight`` is 5. The sum is
+1 + 5 + 1 = 7, so eight entries keep one texel per cycle with one entry to
+spare, and one normalizer stage can be added later without a larger FIFO.
 
 5. Normalizer
 =============
@@ -569,7 +642,7 @@ b the script finds
 
 The table has 64 entries of 25 bits (16-bit base, 9-bit slope), 1600 bits in
 all. A table alone, indexed by the top k fraction bits of b, is off by up to
-about 2^-k near b = 1, and section x.4 needs 2^13 times the reciprocal error
+about 2^-k near b = 1, and section 5.4 needs 2^13 times the reciprocal error
 below 0.875, which takes k ≥ 14. Such a table would therefore be indexed by all
 13 fraction bits of b and hold 8192 entries of 16 bits (131,072 bits), 80
 times the interpolated table.
@@ -583,7 +656,7 @@ section 3), where the total error is the approximation error of the datapath
 plus the rounding error, and the error of a product of two approximated
 operands is, to first order, the sum of their errors. Here the approximation error is bounded
 below one unit of Y, and the rounding error is removed altogether by the
-remainder check (section x.5).
+remainder check (section 5.5).
 
 The estimate uses the normalized sum truncated to a_t, which has 15 fraction
 bits, and the reciprocal R. Let a' be the normalized sum truncated to the 25
@@ -708,8 +781,11 @@ Edge     Stage       Work
                      cases, into the result register
 =======  ==========  ========================================================
 
-Each stage group is clocked through one ``clock_gate``, enabled by the valid
-bit of the data it loads, with ``scan_enable`` as the test enable. The valid
+Each register stage is clocked through one ``clock_gate``, enabled by the
+valid bit of the data it loads, with ``scan_enable`` as the test enable. With
+two lanes the result register is split into the halves of channels 0 and 1
+and of channels 2 and 3, each with its own gate, so the normalizer has five
+gates with four lanes and six with two. The valid
 bits and the in-flight count run on the free clock and are reset by
 ``compute_reset``.
 
@@ -825,7 +901,8 @@ crosses back, as follows.
    ``chain_in_addr[7:6]`` equals ``strap_id``.
 2. The flag crosses to ``clk`` through a two-stage synchronizer.
 3. On ``clk``, when the synchronized flag is high, the request has not yet been
-   served and ``compute_reset`` is low, the register file is accessed once. Its
+   served and neither ``compute_reset`` nor ``handshake_reset`` is asserted,
+   the register file is accessed once. Its
    read data (zero for a write) is captured into a hold register and an
    acknowledge flag is set.
 4. The acknowledge flag crosses to ``reg_clk`` through a two-stage
@@ -879,9 +956,13 @@ first finds its slot credited and is dropped as a protocol error.
 =======
 
 There is one scan chain per instance, from ``scan_in`` on the south edge to
-``scan_out`` on the north edge. Flops are swapped to SDFH cells by a project
+``scan_out`` on the north edge. The RTL has no chain. It leaves ``scan_in``
+unread and ties ``scan_out`` low. Flops are swapped to SDFH cells by a project
 script after the floorplan and stitched by location after global placement.
-Synchronizer stages are not on the chain. ``scan_enable_in`` drives every scan
+Synchronizer stages are not on the chain. In run ``place-3`` the swap took
+5,956 flops and kept the 10 synchronizer stages, and the stitched chain holds
+5,880 ``clk`` flops, the first latch, 76 ``reg_clk`` flops and the final
+latch. ``scan_enable_in`` drives every scan
 enable and every clock gate test enable, and is buffered through to
 ``scan_enable_out``.
 
@@ -919,15 +1000,36 @@ in a 10 ns period. At 3.5 ns in and out it has 2.97 ns inside (R2-3).
 flops, the clock gates and the twenty SRAM clock pins (``rclk`` and ``wclk`` of
 ten macros). The tree has an insertion delay of at most 350 ps and a skew of at
 most 80 ps at the slow corner, over every sink including the SRAM clock pins.
-The cluster tree balances all instances on this one figure. About one clock
-gate is used per bank and per group of normalizer stages, through
-``clock_gate``. ``reg_clk`` has its own small tree, from its west pin to the
+The cluster tree balances all instances on this one figure. ``reg_clk`` has its own small tree, from its west pin to the
 register column at the east edge, and is held to the same two figures.
 
 Sign-off's clock figures count only the registers and not the SRAM clock pins.
 The project's clock tree script therefore measures insertion and skew over
 every sink, and an unmet figure stands in ``signoff/pending`` under a key
 without a colon (DR-10).
+
+Every clock gate is a ``clock_gate`` on ``clk``, enabled by the valid bit of
+the data its registers load. The gates instantiated in the RTL are listed
+below.
+
+======================  ========  ============================================================
+Unit                    Gates     Registers clocked
+======================  ========  ============================================================
+``accumulator_bank``    3 x 2     P1, P2 and the write-back register of each bank
+``completion_queue``    10        each of the nine store entries and the head register
+``texel_output``        7         each of the seven store entries
+``normalizer``          5         entry, normalize, estimate, remainder and result registers
+                                  (6 with two lanes, the result register in two halves)
+total                   28        29 with two lanes
+======================  ========  ============================================================
+
+Every other ``clk`` register runs on the free clock, among them the valid
+bits and counts, the port and descriptor registers, the slot states, the fresh
+flags and the texel output register. Synthesis run ``synth-3`` reports 28
+``ICGx2`` cells. The gates carry most of the ``clk`` flops, and the trial
+clock tree of run ``cts-1`` reached 151 ps of skew at the slow corner against
+the 80 ps target, because each gate drives its own subtree. The target is
+open.
 
 11. Floorplan
 =============
@@ -943,21 +1045,28 @@ utilization of 53%. Its core area is given by the formula below.
    core area = (synthesized cell area + macro area) / 0.53 + keep-out area
    W = sqrt(1.5 x core area),  H = W / 1.5
 
-The first estimate uses the estimated cell count and about 0.135 um2 per cell.
-Neither figure has been measured yet.
+The floorplan of run ``place-3`` applies the formula to the standard cell
+area of synthesis run ``synth-3`` (``NORM_CHANNELS`` = 4), as listed below.
 
 .. code-block:: text
 
-   cells     52,000 x 0.135 um2        =  7,020.0 um2  (estimate)
-   macros    10 x 6.08 um x 16.8 um    =  1,021.4 um2
-   sum / 0.53                          = 15,172.5 um2
-   keep-out  12 um x 12 um             =    144.0 um2
-   core area                           = 15,316.5 um2
-   W x H     151.6 um x 101.0 um, about 151 x 101 um
+   cells     52,564 standard cells, synth-3          =  6,363.9 um2
+   macros    10 x 6.08 um x 16.8 um                  =  1,021.4 um2
+   keep-out  12 um x 12 um                           =    144.0 um2
+   core area (6,363.9 + 1,021.4) / 0.53 + 144        = 14,078.7 um2
 
-The outline is fixed at RTL freeze from the measured synthesized cell area,
-with the same formula. Every coordinate below is given as a fraction of ``W``
-and ``H``, and the figures in micrometres are those of the first estimate.
+The die keeps a margin of four rows (1.08 um) around the core, and the core
+height is rounded up to an even number of rows, so that both core edges carry
+one supply net. This gives a core of 146.124 x 96.660 um (14,124.3 um2) and a
+die of 148.284 x 98.820 um (run ``place-3``). In that run 51,188 standard
+cells are placed (53,438 with taps), at 56.7% utilization of the core by
+cells, taps and macros, and setup closes at the slow corner with ideal clocks
+with a WNS of +11.6 ps.
+
+The outline follows the synthesized area, so it changes with every RTL change
+that moves it, by the same formula. Every coordinate below is given as a
+fraction of the die width ``W`` and height ``H``, and the figures in
+micrometres are those of run ``place-3``.
 
 11.2 Regions
 ------------
@@ -979,43 +1088,52 @@ register chain, register file, chain and scan pin column    0.90 to 1     0 to 0
                                                                           0.7 to 1
 ==========================================================  ============  ============
 
-The completion queue region is 37.8 x 60.6 um, 2,288 um2. Eight entries were
-estimated at about 850 um2 with their multiplexers (DR-11). Ten entries
-scale to about 1,060 um2, 46% of the region (estimate).
+The completion queue region is 37.1 x 59.3 um, 2,198 um2, at the outline of
+run ``place-3``. Eight entries were estimated at about 850 um2 with their
+multiplexers (DR-11). Ten entries scale to about 1,060 um2, 48% of the region
+(estimate). The placement of run ``place-3`` is shown in ``runs/placed.png``.
 
 11.3 Keep-out
 -------------
 
-The keep-out is 12 x 12 um, centred at (0.60 W, 0.45 H), which is x 84.6 to
-96.6 um and y 39.5 to 51.5 um at the first estimate. It lies inside the
-normalizer region. It is a hard placement blockage with routing obstructions
-on M1 to M4. The follow-pin rails stop at its edge, and the M8 and M9 straps
-cross it. The LEF abstract leaves the keep-out open on M1 to M4 for the
+The keep-out is 12 um wide and 45 rows (12.15 um) tall, centred at
+(0.60 W, 0.45 H). In run ``place-3`` it spans x 82.970 to 94.970 um and
+y 38.475 to 50.625 um. Its lower and upper edges lie on row centre lines,
+because a rail within spacing of the M1 and M2 obstruction would be trimmed
+over its width and the cells beside it would lose their supply. The outline
+formula counts it as 12 x 12 um. It lies inside the normalizer region. It is a
+hard placement blockage with routing obstructions on M1 to M4. The follow-pin
+rails stop at its edge, and the M8 and M9 straps lie over it. The LEF abstract leaves the keep-out open on M1 to M4 for the
 cluster's process and thermal monitor.
 
 11.4 Macro rows
 ---------------
 
-Each bank's five macros sit in one row, 0.55 W = 83.1 um long and 0.2 H =
-20.2 um high, which takes the 16.8 um macro height with 3.4 um to spare. The
-macros are never rotated by 90 degrees, because their pins and supply strips
-are on M4. All 152 signal pins of a macro lie on one long edge, and each pin
-edge must face a datapath channel at least 14 um wide. Five channels would
-need 5 x 6.08 + 5 x 14 = 100.4 um, more than the row. The macros are
-therefore placed in pairs whose pin edges face one shared channel, which needs
-three channels.
+Each bank's five macros sit in one row, which starts at 0.15 W and may reach
+0.70 W. The row is 0.2 H = 19.8 um high, which takes the 16.8 um macro height
+with 3.0 um to spare. The macros are never rotated by 90 degrees, because
+their pins and supply strips are on M4. All 152 signal pins of a macro lie on
+one long edge, and each pin edge must face a datapath channel at least 14 um
+wide. The macros are therefore placed in pairs whose pin edges face one
+shared channel. Two channels lie inside the row, and the pin edge of the last
+macro faces the normalizer region east of the row. Every spacing is a
+multiple of the macro width, so that the M9 straps (pitch 6.08 um) cross each
+macro at the same offsets. The channel is the largest such multiple that
+fits, as follows at the outline of run ``place-3``.
 
 .. code-block:: text
 
-   5 x 6.08 um macros + 3 channels = 83.1 um
-   channel width = (83.1 - 30.4) / 3 = 17.6 um  (at least 14 um)
+   room      0.70 W - 0.15 W = 103.80 - 22.25        = 81.55 um
+   channel   floor((81.55 - 5 x 6.08) / 2 / 6.08)    = 4 macro widths = 24.32 um
+   row       5 x 6.08 + 2 x 24.32                    = 79.04 um, x 22.248 to 101.288 um
 
-The order of the south row from west to east is given below. The north row
-has the same order with MX in place of R0 and R180 in place of MY.
+The order of the south row from west to east is given below, with the
+channel macros named by their color channel. The north row has the same order
+with MX in place of R0 and R180 in place of MY.
 
 .. code-block:: text
 
-   R (MY) | channel | G (R0)  meta (MY) | channel | B (R0)  A (MY) | channel
+   R (MY) | channel | G (R0)  meta (MY) | channel | B (R0)  A (MY) | normalizer
 
 A macro in R0 has its pins on its west edge and one in MY on its east edge.
 The mirrored orientations of the north row put the clock and write-enable
@@ -1045,29 +1163,37 @@ north    77     M5 and M7    x 0.90 to 1      ``chain_out_*``, ``scan_out``,
 =======  =====  ===========  ===============  ===========================================
 
 Each south pin and its north partner sit at the same x offset, so that
-abutted instances connect pin to pin. At the first estimate the west pins have
-an average spacing of 0.30 um and the east pins 0.45 um. The south and north
-columns are 15.1 um wide, about 0.39 um per pin on each of two layers. Signals
+abutted instances connect pin to pin. From the spans at the outline of run
+``place-3``, the west pins have an average spacing of 0.30 um and the east
+pins 0.44 um. The south and north columns are 14.8 um wide, about 0.39 um per
+pin on each of two layers. Signals
 route on M1 to M7, and M8 and M9 carry only power.
 
 12. Power Grid
 ==============
 
-The grid has follow-pin rails on M1 and M2 along every cell row, horizontal
-straps on M8 and vertical straps on M9. M2 and M8 run in the same direction.
-Via stacks from M2 to M8 would therefore join a rail only where an M8 strap of
-its net happens to lie on it, about 27 of 187 VDD rails, and the other rails
-would float (DR-7). Via stacks therefore run from every M9 strap down to the
-M2 rail of its net at each crossing, since every vertical strap crosses every
-rail. M9 straps also drop via stacks to the SRAMs' M4 supply strips, which run
-across each macro for 5.89 um. The strap pitch must let at least one strap of
-each net cross every macro. M8 spreads current sideways between the M9
-straps.
+The grid has follow-pin rails on M1 and M2 along every cell row and vertical
+straps on M9, which repeat every macro width (6.08 um) from the first macro
+of each row, so that straps of both nets cross every macro. M2 and M8 run in
+the same direction, so via stacks from M2 to M8 would join a rail only where
+an M8 strap of its net happens to lie on it, and the other rails would float
+(DR-7). Via stacks therefore run from every M9 strap down to the M2 rail of
+its net at each crossing, since every vertical strap crosses every rail. M9
+straps also drop via stacks to the SRAMs' M4 supply strips, which run across
+each macro for 5.89 um.
+
+M8 runs only over the keep-out, where there are no rails, and joins the M9
+straps there through V8 arrays. Wherever an M8 strap crosses the rows, a stack
+from an M9 strap to a rail cannot pass it, and the grid generator leaves the
+rails near every M8 strap unconnected (PDN-0178 and PDN-0179 in the floorplan
+of run ``place-3``). With M8 over the keep-out alone, the grid check passes on
+both nets in that run.
 
 The M9 straps and the supply pins repeat at the same x offsets in every
 instance, so that the straps of a column line up. The rails stop at the
-keep-out, and the M8 and M9 straps continue over it. Static IR drop is held to
-3% per rail at the slow corner, with each SRAM counted at 1.2 mW.
+keep-out, and the M9 straps continue over it. Static IR drop is held to 3% per
+rail at the slow corner, with each SRAM counted at 1.2 mW. It has not yet been
+computed.
 
 13. Reference Model
 ===================

@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. verification.rst: verification plan, checks and present results
+.. ===========================================================================
+
+=========================================
+aniso_accumulator: Verification
+=========================================
+
+The block is verified at its pins by one self-checking testbench,
+``tb/aniso_accumulator_tb.sv``, which compares every texel with the exact
+reference model ``aniso_model_pkg``. The model is cross-checked against an
+independent rational evaluation, and the arithmetic units and the register
+port have unit benches of their own. The testbench results below are those of
+the present RTL with ``NORM_CHANNELS`` = 4. Review
+findings are cited by their numbers in ``doc/design_review.rst``.
+
+1. Reference Model
+==================
+
+``aniso_model_pkg`` (``model/aniso_model_pkg.sv``) computes the product, the
+normalization and the texel of a request with exact integer arithmetic
+(``doc/specification.rst``, section 13). ``tests/run_model_check.sh``
+regenerates the case files with ``scripts/exact_cases.py``, which evaluates
+every case with Python rational numbers, requires them to equal the committed
+files in ``tests/cases/`` byte for byte, and applies every case to the
+package. The case files are listed below.
+
+=========================  =======  =============================================
+File                       Cases    Content
+=========================  =======  =============================================
+``product_cases.txt``      812      weight times color, edge and random cases
+``normalize_cases.txt``    1,826    sum over weight sum, rounding boundaries,
+                                    special cases and random cases
+``request_cases.txt``      110      whole requests, in given and reverse order
+=========================  =======  =============================================
+
+The last run passes all 2,748 cases with none failed. A misreading shared by
+the model and the generator would pass this check, and the request cases are
+all legal, so the wrap of the sums is not exercised.
+
+2. Testbench
+============
+
+2.1 Checks
+----------
+
+The testbench drives the block at its pins only. Inputs change on the falling
+edge of their clock and outputs are sampled 10 ps before the rising edge.
+``reg_clk`` runs at 10 ns, offset 0.3 ns from ``clk``. The checks below are
+active in every run.
+
+- Every texel is looked up by its tag. It must belong to a request whose last
+  probe has transferred, equal the model's texel, and not leave before a
+  request that completed earlier on every port it used.
+- Every credit must be for the lowest free slot below the slot limit, while
+  the enable is set, and a free slot below the limit must be credited in
+  every cycle while the enable is set.
+- ``texel_tag`` and ``texel_color`` hold until the transfer, ``texel_valid``
+  is low when no request is complete at the pins, and idle ports are ready.
+- No ready or valid output is high while the compute domain is in reset, and
+  ``chain_out_*`` is zero while the register domain is in reset.
+- ``chain_out_*`` equals the previous ``reg_clk`` cycle's ``chain_in_*``,
+  except that the own acknowledge is ORed in and selects the own read data.
+  The acknowledge rises once per access, only for the own ID, and falls only
+  after the request.
+- The counters, STATUS, CONTROL and SLOT_LIMIT are read back against the
+  testbench's own counts at the end of every run, on quiet ports.
+
+2.2 Runs
+--------
+
+A run is selected by the plusarg ``test`` (and ``seed``). The runs, what each
+adds to the checks above, the finding or rule it covers and its present
+result are listed below.
+
+==================  ========================================================  =================  ================================
+Run                 Stimulus and figure                                       Covers             Result
+==================  ========================================================  =================  ================================
+``workload``        random slots, 1 to 16 probes shuffled over both ports,    probe rate         passes, 1,437 probes per
+                    ``FIGURE probes_per_kcycle`` over 12,000 cycles                              1,000 cycles
+``single``          single-probe requests at full rate,                       texel rate         passes, 1,000 texels per
+                    ``FIGURE single_texels_per_kcycle``                                          1,000 cycles
+``latency``         one request at a time,                                    latency limit      passes, 10 cycles
+                    ``FIGURE last_probe_latency_cycles``, fails above 16
+``arithmetic``      weights 0 and 1023, FP16 extremes, subnormals, NaN and    rounding and       fails (bench fault, being
+                    infinity per channel, zero weight sum, cancelling sums,   special cases      fixed)
+                    signed zero, ties, every weight, every exponent
+``hazards``         conflict priority, joint completion order, one slot on    DR-1, DR-5         passes
+                    consecutive cycles, probe with its descriptor, INIT
+                    queue filled behind ACCUMs, extra probes after
+                    completion
+``backpressure``    random and patterned ``texel_ready``, long stalls, full   DR-2, R2-1         passes
+                    output FIFO with ten single-probe slots in pairs
+``protocol``        descriptors for free, initializing and busy slots,        protocol errors    passes
+                    counts 0 and 17 to 31, probes for free and credited
+                    slots, extra probes, several errors in one cycle
+``resets``          compute and register reset alone in traffic, first-cycle  DR-4, DR-6, R2-2   passes
+                    access after each, compute reset at each handshake phase
+``registers``       four strap IDs, pass-through for other IDs, reset         register port      passes
+                    values, read and write, unlisted addresses, counter
+                    loads and wraps, conflict and stall counts
+``enable``          slot limit and enable changed under traffic               credit rules       passes
+``random`` seed 1   long random traffic, random ``texel_ready``, injected     regression         fails (bench fault, being
+                    errors, limit and enable changes, compute reset                              fixed)
+``random`` seed 2   as seed 1, with a register reset in traffic               regression         passes
+==================  ========================================================  =================  ================================
+
+Ten of the twelve runs pass. The failures of ``arithmetic`` and ``random``
+seed 1 are texel mismatches against the model, and they are listed as misses
+until the testbench is fixed and both runs are repeated. Until then the
+rounding and special cases are covered at the pins only through the runs that
+pass, and at unit level by the normalizer's unit bench (section 3).
+
+3. Unit Benches
+===============
+
+The unit benches apply exact references to single units and report a count of
+passed and failed checks. A missing result line, a build failure or a nonzero
+exit counts as a failure. They are listed below with the result of their last
+run. The last run of ``run_unit.sh`` predates the latest normalizer edit
+(bit reversal written as a loop) and is to be repeated. The register port bench is run by
+``tests/unit/run_register_port.sh``.
+
+================================  ===================================================  ============  ==========
+Script                            Bench and checks                                     Checks        Result
+================================  ===================================================  ============  ==========
+``tests/unit/run_unit.sh``        ``reciprocal_table.sv`` regenerated and compared     1 file        passes
+                                  with its generator
+                                  ``probe_product``: every color at weights 0, 1,      2,656,172     passes
+                                  512, 1023 and six random weights, random cases and
+                                  ``product_cases.txt``
+                                  ``normalizer`` at ``NORM_CHANNELS`` = 2: directed    2,484,392     passes
+                                  cases, every weight sum, every value and midpoint,
+                                  random cases with and without stalls, compute
+                                  reset in traffic, ``normalize_cases.txt``, and the
+                                  take rate
+                                  ``normalizer`` at ``NORM_CHANNELS`` = 3 (two         2,484,392     passes
+                                  lanes)
+                                  ``normalizer`` at ``NORM_CHANNELS`` = 4              2,484,416     passes
+register port bench               a column of four instances of the register port      14            passes
+                                  (``register_chain`` and ``register_file``): reset
+                                  values, read and write per instance, slot limit,
+                                  event counters and loads, and compute and register
+                                  resets at each phase of an access
+``scripts/x_check.sh``            four-state simulation of the top level in Icarus     16            passes
+                                  with the kit's cell models: every ready and valid
+                                  output, ``chain_out_req``, ``chain_out_ack`` and
+                                  ``scan_enable_out`` known and low in reset, and
+                                  known after it
+================================  ===================================================  ============  ==========
+
+``run_unit.sh`` passes 10,109,372 checks with none failed. On altered RTL it
+was seen to fail 64,525 of them. The register port bench was seen to fail on
+each of nine altered versions of the register port. The four-state check
+covers the reset behaviour of the outputs only and does not check data.
+
+4. Sign-off Checks on the Testbench
+===================================
+
+The sign-off runs the testbench in four checks, listed below with their
+present state.
+
+============  ================================================================  ======================
+Check         What it runs                                                      State
+============  ================================================================  ======================
+bench         all twelve runs on the RTL with Verilator, each must end in       last run before the
+              ``BENCH PASS``                                                    present register chain,
+                                                                                failed, not yet rerun
+gatesim       all twelve runs on the synthesized and the final netlist, from    not yet run
+              random and all-ones starting states
+coverage      line and branch coverage of the RTL over all runs                 not yet run
+mutants       single-bit mutants of the RTL, which the runs must catch          not yet run
+============  ================================================================  ======================
+
+The sign-off bench check cannot pass until ``arithmetic`` and ``random``
+seed 1 pass. Gate-level simulation needs the final netlist, which does not
+exist yet, because the clock tree misses its skew target (DR-10) and routing
+has not finished.
+
+5. Not Yet Run
+==============
+
+The following checks have not been run on the present design:
+
+- the sign-off checks bench, gatesim, coverage and mutants (section 4);
+- shift-mode timing of ``scan_out`` and the scan enable feedthrough (DR-3,
+  R2-3) and the sign-off constraint check of the chain ports (DR-8);
+- a scan shift simulation through a column of four instances (DR-3);
+- the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
+  derived only (``doc/specification.rst``, sections 3.2 and 3.3);
+- static IR drop and timing on the extracted layout.
