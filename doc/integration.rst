@@ -19,9 +19,9 @@ The four instances are placed in the same orientation, each directly on top
 of the one below. Every south pin of the register chain and scan chain sits at
 the same x offset as its north partner, so the north pins of one instance meet
 the south pins of the next without routing. A mirrored or rotated instance
-does not connect. The outline is about 151 x 101 um at the first estimate, so
-a column is about 151 x 404 um. The outline is fixed at RTL freeze, and these
-figures change then.
+does not connect. The die of the placed run ``place-3`` is 148.284 x
+98.820 um, so a column is 148.284 x 395.280 um. The outline is fixed at RTL
+freeze, and these figures may still change until then.
 
 Each instance has its own ``strap_id`` pins on the west edge, tied at the
 cluster to a value of its own within the column. Using 0 for the bottom
@@ -84,7 +84,8 @@ port registers.
 
 The supply pins are the block's vertical M9 straps. They repeat at the same x
 offsets in every instance, so the straps of a column line up across the
-abutted edges. The horizontal M8 straps stay inside each instance. The static
+abutted edges. M8 runs only over the keep-out, inside each instance, because
+an M8 strap across the rows would block the M9 to M2 via stacks. The static
 IR-drop target of 3% per rail is the block's own drop from its M9 pins to its
 cells at the slow corner. The chip's drop to those pins adds to it and must
 fit in the chip's own share of the supply budget.
@@ -92,8 +93,8 @@ fit in the chip's own share of the supply budget.
 6. Keep-out
 ===========
 
-Each instance reserves a 12 x 12 um keep-out centred at 60% of its width and
-45% of its height for the cluster's process and thermal monitor. It holds no
+Each instance reserves a keep-out of 12 x 12.15 um (45 rows) centred at 60%
+of its width and 45% of its height for the cluster's process and thermal monitor. It holds no
 cells and no M1 to M4 routing, and the LEF abstract leaves it open on M1 to
 M4. The M8 and M9 power straps continue over it. The block may route M5 to M7
 signals across it, and its abstract obstructs M1 to M4 all around it. How the
