@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. runs.rst: table of implementation and sign-off runs
+.. ===========================================================================
+
+=======================
+aniso_accumulator: Runs
+=======================
+
+Every run that decided something is listed below, failed ones too. Times are
+in ps at SS (setup) and FF (hold) with 5% derates and the SDC's uncertainty,
+unless a row says otherwise. Area is the standard cell area from the
+database. A record under ``runs/`` gives the report lines, the cause and the
+fix of each run marked with one.
+
+1. Run Table
+============
+
+The runs are listed in the order in which they were made.
+
+=============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
+Run            Inputs       Stage reached        WNS       TNS         Hold      Overflow  DRC    Area um2    Result and record
+=============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
+synth-1        RTL 16:14    synthesis            --        --          --        --        --     6,236.4     51,534 standard cells
+synth-3        c3a3385      synthesis            --        --          --        --        --     6,363.9     52,564 standard cells, NORM_CHANNELS = 4
+synth-nc2      c3a3385      synthesis            --        --          --        --        --     5,603.0     45,898 cells at NORM_CHANNELS = 2 (sizing.rst)
+place-3        c3a3385      placement repair     +11.6     0.0         +3.0      --        --     see rec.    ideal clocks; 51,188 cells (place-3.rst)
+early-1        17f740d      placed, early run    --        --          --        --        --     --          PARTIAL: sdc, constrained, exceptions pass
+bench-1        c3a3385      signoff bench        --        --          --        --        --     --          11 of 16 items, bench faults (bench-1.rst)
+cts-1          place-3      clock tree, repair   +5.8      0.0         +3.8      --        --     8,548       skew 151 ps, missed (cts-1.rst)
+grt-1          cts-1        global route         -70.6     -16,604.6   -7.9      0         --     8,548       no repair after global route yet
+drt-1          grt-1        detailed route       --        --          --        --        --     --          stopped with DRT-0255 at SRAM pins (drt-1.rst)
+=============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
+
+The Inputs column names the commit of the RTL and scripts, or the run whose
+database a trial started from. ``synth-1`` ran on an RTL that was never
+committed. Runs ``cts-1``, ``grt-1`` and ``drt-1`` were trials of the flow's
+own scripts on a copy of the ``place-3`` database, before the scripts were
+committed.
