@@ -8,13 +8,14 @@ SIGNOFF_JOBS   ?= 8
 export TMPDIR  ?= /tmp
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci test unit bench early signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench unit place early flow-check
+ci: bench unit place early flow-check check-utilization check-scan-enable
 
 test: ci
 
@@ -28,7 +29,7 @@ unit:
 	scripts/x_check.sh
 
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed database
@@ -40,7 +41,10 @@ early: $(PLACE_DB)
 # Whole sign-off
 # ----------------------------------------------------------------------------
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS); \
+	verdict=$$?; \
+	$(MAKE) --no-print-directory own-checks || verdict=1; \
+	exit $$verdict
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck

@@ -26,6 +26,8 @@ synth-nc2      c3a3385      synthesis            --        --          --       
 place-3        c3a3385      placement repair     +11.6     0.0         +3.0      --        --     see rec.    ideal clocks; 51,188 cells (place-3.rst)
 early-1        17f740d      placed, early run    --        --          --        --        --     --          PARTIAL: sdc, constrained, exceptions pass
 bench-1        c3a3385      signoff bench        --        --          --        --        --     --          11 of 16 items, bench faults (bench-1.rst)
+bench-2        57f9d74      signoff bench        --        --          --        --        --     --          bench, mutants 29/30 and 20/20 pass
+coverage-1     57f9d74      signoff coverage     --        --          --        --        --     --          99.56% lines, 99.56% branches, pass
 cts-1          place-3      clock tree, repair   +5.8      0.0         +3.8      --        --     8,548       skew 151 ps, missed (cts-1.rst)
 grt-1          cts-1        global route         -70.6     -16,604.6   -7.9      0         --     8,548       no repair after global route yet
 drt-1          grt-1        detailed route       --        --          --        --        --     --          stopped with DRT-0255 at SRAM pins (drt-1.rst)

@@ -1,0 +1,45 @@
+# ============================================================================
+# checks.mk: project checks of clock tree, Vt mix, utilization and scan
+# ============================================================================
+
+CHECKS_DIR         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_REPO        := $(abspath $(CHECKS_DIR)/..)
+CHECKS_BUILD       ?= $(CHECKS_REPO)/build/flow
+CHECKS_OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+
+CLOCK_CHECK_DB     ?= $(CHECKS_BUILD)/4_cts.odb
+SLVT_CHECK_DB      ?= $(CHECKS_BUILD)/3_3_placed.odb
+FLOORPLAN_CHECK_DB ?= $(CHECKS_BUILD)/2_1_floorplan.odb
+SYNTH_CHECK_DB     ?= $(CHECKS_BUILD)/orfs/results/asap7/aniso_accumulator/base/1_synth.odb
+SCAN_CHECK_DB      ?= $(CHECKS_BUILD)/3_3_placed.odb
+ENABLE_CHECK_DB    ?= $(CHECKS_BUILD)/3_3_placed.odb
+
+.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-clock:
+	CHECK_DB=$(CLOCK_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree_report.tcl
+
+check-slvt:
+	CHECK_DB=$(SLVT_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/slvt_share.tcl
+
+check-utilization:
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) SYNTH_DB=$(SYNTH_CHECK_DB) \
+	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/start_utilization.tcl
+
+check-scan:
+	$(CHECKS_DIR)/scan_shift_sim.sh $(SCAN_CHECK_DB)
+
+check-scan-enable:
+	CHECK_DB=$(ENABLE_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/scan_enable_column.tcl
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=0; \
+	for check in check-clock check-slvt check-utilization check-scan-enable check-scan; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own-checks: $$failed of 5 failed"; \
+	test $$failed -eq 0

@@ -26,9 +26,11 @@ its run in `runs/runs.rst`.
 
 | Target                               | Limit             | Measured                         | Run                 |
 |--------------------------------------|-------------------|----------------------------------|---------------------|
-| Sustained probe rate                 | >= 1,400 / kcycle | STATUS_WORKLOAD                  | bench               |
-| Single-probe texel rate              | >= 1,000 / kcycle | STATUS_SINGLE                    | bench               |
-| Last probe to texel, no contention   | <= 16 cycles      | STATUS_LATENCY                   | bench               |
+| Sustained probe rate                 | >= 1,400 / kcycle | 1,425                            | bench-2 (57f9d74)   |
+| Single-probe texel rate              | >= 1,000 / kcycle | 1,000                            | bench-2 (57f9d74)   |
+| Last probe to texel, no contention   | <= 16 cycles      | 10                               | bench-2 (57f9d74)   |
+| Mutants caught, all / control        | 26/30, 14/20      | 29/30, 20/20                     | bench-2 (57f9d74)   |
+| Coverage, lines / branches           | 90% / 90%         | 99.56% / 99.56%                  | coverage-1 (57f9d74)|
 | Setup at SS, placed, ideal clocks    | WNS >= -62 ps     | +11.6 ps, TNS 0                  | place-3             |
 | Hold at FF, placed, ideal clocks     | >= 0              | +3.0 ps                          | place-3             |
 | Placed standard cells (estimate)     | about 52,000      | 51,188 (53,438 with taps)        | place-3             |
