@@ -319,11 +319,11 @@ present RTL with ``NORM_CHANNELS`` = 4.
 ==============================  ====================  ===========  ===========
 Rate                            Run                   Required     Measured
 ==============================  ====================  ===========  ===========
-probes per 1,000 cycles         ``workload``          1,400        1,437
+probes per 1,000 cycles         ``workload``          1,400        1,425
 single-probe texels per 1,000   ``single``            1,000        1,000
 ==============================  ====================  ===========  ===========
 
-The sustained rate of 1.437 probes per cycle lies 4.2% below the bound of
+The sustained rate of 1.425 probes per cycle lies 5.0% below the bound of
 1.5, inside the 6.7% left for INIT holds.
 
 3.4 Lane count

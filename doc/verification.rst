@@ -76,14 +76,14 @@ result are listed below.
 ==================  ========================================================  =================  ================================
 Run                 Stimulus and figure                                       Covers             Result
 ==================  ========================================================  =================  ================================
-``workload``        random slots, 1 to 16 probes shuffled over both ports,    probe rate         passes, 1,437 probes per
+``workload``        random slots, 1 to 16 probes shuffled over both ports,    probe rate         passes, 1,425 probes per
                     ``FIGURE probes_per_kcycle`` over 12,000 cycles                              1,000 cycles
 ``single``          single-probe requests at full rate,                       texel rate         passes, 1,000 texels per
                     ``FIGURE single_texels_per_kcycle``                                          1,000 cycles
 ``latency``         one request at a time,                                    latency limit      passes, 10 cycles
                     ``FIGURE last_probe_latency_cycles``, fails above 16
-``arithmetic``      weights 0 and 1023, FP16 extremes, subnormals, NaN and    rounding and       fails (bench fault, being
-                    infinity per channel, zero weight sum, cancelling sums,   special cases      fixed)
+``arithmetic``      weights 0 and 1023, FP16 extremes, subnormals, NaN and    rounding and       passes
+                    infinity per channel, zero weight sum, cancelling sums,   special cases
                     signed zero, ties, every weight, every exponent
 ``hazards``         conflict priority, joint completion order, one slot on    DR-1, DR-5         passes
                     consecutive cycles, probe with its descriptor, INIT
@@ -100,16 +100,16 @@ Run                 Stimulus and figure                                       Co
                     values, read and write, unlisted addresses, counter
                     loads and wraps, conflict and stall counts
 ``enable``          slot limit and enable changed under traffic               credit rules       passes
-``random`` seed 1   long random traffic, random ``texel_ready``, injected     regression         fails (bench fault, being
-                    errors, limit and enable changes, compute reset                              fixed)
+``random`` seed 1   long random traffic, random ``texel_ready``, injected     regression         passes
+                    errors, limit and enable changes, compute reset
 ``random`` seed 2   as seed 1, with a register reset in traffic               regression         passes
 ==================  ========================================================  =================  ================================
 
-Ten of the twelve runs pass. The failures of ``arithmetic`` and ``random``
-seed 1 are texel mismatches against the model, and they are listed as misses
-until the testbench is fixed and both runs are repeated. Until then the
-rounding and special cases are covered at the pins only through the runs that
-pass, and at unit level by the normalizer's unit bench (section 3).
+All twelve runs pass in the sign-off run ``bench-2`` (commit ``57f9d74``),
+which also gives the figures above. Two earlier failures of ``arithmetic``
+and ``random`` seed 1 were testbench faults (an untruncated random weight and
+an extra probe sent on the other port before its request completed), and are
+described in ``runs/bench-1.rst``.
 
 3. Unit Benches
 ===============
@@ -117,8 +117,7 @@ pass, and at unit level by the normalizer's unit bench (section 3).
 The unit benches apply exact references to single units and report a count of
 passed and failed checks. A missing result line, a build failure or a nonzero
 exit counts as a failure. They are listed below with the result of their last
-run. The last run of ``run_unit.sh`` predates the latest normalizer edit
-(bit reversal written as a loop) and is to be repeated. The register port bench is run by
+run, made on a clean checkout of commit ``6a95284``. The register port bench is run by
 ``tests/unit/run_register_port.sh``.
 
 ================================  ===================================================  ============  ==========
@@ -163,29 +162,56 @@ present state.
 ============  ================================================================  ======================
 Check         What it runs                                                      State
 ============  ================================================================  ======================
-bench         all twelve runs on the RTL with Verilator, each must end in       last run before the
-              ``BENCH PASS``                                                    present register chain,
-                                                                                failed, not yet rerun
+bench         all twelve runs on the RTL with Verilator, each must end in       passes (bench-2)
+              ``BENCH PASS``
 gatesim       all twelve runs on the synthesized and the final netlist, from    not yet run
               random and all-ones starting states
-coverage      line and branch coverage of the RTL over all runs                 not yet run
-mutants       single-bit mutants of the RTL, which the runs must catch          not yet run
+coverage      line and branch coverage of the RTL over all runs                 passes, 99.56% and
+                                                                                99.56% (coverage-1)
+mutants       single-bit mutants of the RTL, which the runs must catch          passes, 29 of 30 and
+                                                                                20 of 20 (bench-2)
 ============  ================================================================  ======================
 
-The sign-off bench check cannot pass until ``arithmetic`` and ``random``
-seed 1 pass. Gate-level simulation needs the final netlist, which does not
-exist yet, because the clock tree misses its skew target (DR-10) and routing
-has not finished.
+The one surviving mutant of the default draw changes the trailing-zero count
+of a normalizer lane only where the count is already 30 or more, which leaves
+the sticky bit unchanged. The one line not covered is the normalizer's
+overflow branch, which no sum within the bound of the specification
+(section 2.4) reaches. Gate-level simulation needs the final netlist, which
+does not exist yet.
 
-5. Not Yet Run
+5. Project Checks
+=================
+
+The project's own scripts cover the targets that the sign-off does not
+measure. Each prints its figures and a count of passed and failed checks, and
+each was seen to fail on a bad input. They are listed below.
+
+==================================  ===============================================  =============================================
+Script                              Target                                           Last result
+==================================  ===============================================  =============================================
+``scripts/check_floorplan.tcl``     outline, keep-out, pin edges and pairs, macro    passes on a clean checkout's placed database
+                                    orientations, layers, scan chain make-up
+``scripts/start_utilization.tcl``   starting utilization 53%, keep-out place         52.83% on run ``place-3``
+``scripts/slvt_share.tcl``          SLVT at most 32% of cells                        10.88% on run ``place-3``
+``scripts/clock_tree_report.tcl``   insertion at most 350 ps, skew at most 80 ps     missed on ``cts-1`` (skew 151.3 ps)
+                                    at SS over every sink, SRAM clock pins
+                                    included
+``scripts/scan_enable_column.tcl``  scan enable through a column of four within      fails on ``place-3`` (9,127 ps at the top
+                                    the 10 ns shift period and 3.5 ns budgets        output), passes on a clean checkout's placed
+                                                                                     database (4,151 ps)
+``scripts/scan_shift_sim.sh``       shift through the whole chain, one instance      fails on a netlist with a cut scan input; the
+                                    and a column of four                             clean run was not finished
+==================================  ===============================================  =============================================
+
+6. Not Yet Run
 ==============
 
 The following checks have not been run on the present design:
 
-- the sign-off checks bench, gatesim, coverage and mutants (section 4);
-- shift-mode timing of ``scan_out`` and the scan enable feedthrough (DR-3,
-  R2-3) and the sign-off constraint check of the chain ports (DR-8);
-- a scan shift simulation through a column of four instances (DR-3);
+- the sign-off check gatesim (section 4);
+- shift-mode timing of ``scan_out`` on the extracted layout (DR-3, R2-3);
+- a scan shift simulation through a column of four instances (DR-3) to its
+  end on a final netlist.
 - the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
   derived only (``doc/specification.rst``, sections 3.2 and 3.3);
 - static IR drop and timing on the extracted layout.
