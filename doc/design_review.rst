@@ -121,7 +121,8 @@ The findings of the first review are listed below.
        out, tighter than the specification's minimum, which leaves 3.5 ns per
        instance and 7 ns per pair. The other scan ports are set by R2-3.
      - signoff sdc check
-     - not yet run
+     - the early run on the placed database passes sdc (``early-1``); the
+       column check at hand-off not yet run
    * - DR-9
      - The size check allows 1.5 x 104,000 synthesized cells, twice the
        estimate, so a design of twice the intended size would pass.
@@ -206,6 +207,10 @@ The cases of the second review are listed below.
      - minor
      - The ``chain_*`` ports and ``scan_in`` stay at 6.5 ns. ``scan_out``,
        ``scan_enable_in`` and ``scan_enable_out`` are constrained at the
-       specification's 3.5 ns.
-     - shift-mode timing
-     - not yet run
+       specification's 3.5 ns, and ``scripts/scan_enable_column.tcl``
+       times the scan enable through a column of four instances.
+     - shift-mode timing; ``scripts/scan_enable_column.tcl``
+     - the column check fails on ``place-3`` (unrepaired scan enable net,
+       9,127 ps at the top output) and passes on the placed database of a
+       clean checkout (4,151 ps against 6,500 ps); shift-mode timing on the
+       extracted layout not yet run

@@ -1063,10 +1063,21 @@ cells are placed (53,438 with taps), at 56.7% utilization of the core by
 cells, taps and macros, and setup closes at the slow corner with ideal clocks
 with a WNS of +11.6 ps.
 
-The outline follows the synthesized area, so it changes with every RTL change
-that moves it, by the same formula. Every coordinate below is given as a
-fraction of the die width ``W`` and height ``H``, and the figures in
-micrometres are those of run ``place-3``.
+The RTL is frozen at commit ``17f740d``, and the outline is fixed from the
+synthesized area of that RTL (52,589 standard cells, 6,362.8 um2), as listed
+below. The floorplan script now takes this outline as constants and prints
+the formula's result beside it.
+
+.. code-block:: text
+
+   core area (6,362.8 + 1,021.4) / 0.53 + 144        = 14,076.5 um2
+   core, rounded to sites and to an even row count   = 146.124 x 96.660 um
+   die, with a margin of 1.08 um                     = 148.284 x 98.820 um
+
+After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test. Every coordinate below is given as a fraction of the die
+width ``W`` and height ``H``, and the figures in micrometres are those of the
+fixed outline.
 
 11.2 Regions
 ------------

@@ -103,3 +103,9 @@ reason = "the flops are swapped to scan flops after the floorplan and stitched a
 what   = "latch"
 names  = ["*lockup*"]
 reason = "DLLx1 lockup latches of the scan chain, one between the clk and reg_clk flops and one ahead of scan_out"
+
+# Power on the workload's steady-state window
+[power]
+mode    = "func"
+from_ns = "workload_window_start_ns"
+to_ns   = "workload_window_end_ns"
