@@ -10,7 +10,11 @@ SCRIPTS    := $(FLOW_DIR)/scripts
 STAMPS      = $(FLOW_BUILD)/stamps
 ORFS_WORK   = $(FLOW_BUILD)/orfs
 SYNTH_ODB   = $(ORFS_WORK)/results/asap7/aniso_accumulator/base/1_synth.odb
+SYNTH_V     = $(ORFS_WORK)/results/asap7/aniso_accumulator/base/1_2_yosys.v
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/aniso_accumulator.synth.v
 OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+
+FLOW_SDC   ?= $(REPO_DIR)/constraints/aniso_accumulator.func.sdc
 
 export FLOW_HOME FLOW_BUILD SYNTH_ODB FLOW_SDC
 
@@ -43,7 +47,9 @@ FLOORPLAN_DB    = $(FLOW_BUILD)/2_5_scan_swap.odb
 PLACE_DB        = $(FLOW_BUILD)/3_3_placed.odb
 CTS_DB          = $(FLOW_BUILD)/4_cts.odb
 ROUTE_DB        = $(FLOW_BUILD)/5_2_detail_route.odb
-FINAL_DB        = $(FLOW_BUILD)/6_final.odb
+FINAL_DB        = $(FLOW_BUILD)/final/aniso_accumulator.final.odb
+FINAL_DEF       = $(FLOW_BUILD)/final/aniso_accumulator.def
+FINAL_GDS       = $(FLOW_BUILD)/final/aniso_accumulator.gds
 
 steps_of        = $(foreach step,$(1),$(SCRIPTS)/$(step).tcl)
 
@@ -90,7 +96,11 @@ $(SYNTH_ODB): $(STAMPS)/synth
 	$(ORFS_MAKE) synth
 	@grep -A1 "Chip area" $(ORFS_WORK)/reports/asap7/aniso_accumulator/base/synth_stat.txt
 
-synth: $(SYNTH_ODB)
+$(SYNTH_NETLIST): $(SYNTH_ODB)
+	@mkdir -p $(dir $@)
+	cp $(SYNTH_V) $@
+
+synth: $(SYNTH_ODB) $(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Floorplan, macros, pins, power grid, scan swap
@@ -148,9 +158,10 @@ $(STAMPS)/final: $(ROUTE_DB) FORCE
 $(FINAL_DB): $(STAMPS)/final
 	$(call run_steps,$(FINAL_STEPS))
 
-# The KLayout technology names its LEFs by absolute path, so the DEF can be
-# streamed from the build folder without losing its vias. The kit has no
-# layout for the SRAM, which GDS_ALLOW_EMPTY lets through as an empty cell.
+# The KLayout technology names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. Otherwise the GDS would lose its vias with only a
+# warning. The layer map is the one in the platform's technology. The kit has
+# no layout for the SRAM, which GDS_ALLOW_EMPTY lets through as an empty cell.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -159,21 +170,21 @@ GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLOW_BUILD)/6_final.gds: $(FINAL_DB)
+$(FINAL_GDS): $(FINAL_DB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_BUILD)/klayout.lyt \
+	  --output $(dir $(FINAL_DEF))klayout.lyt \
 	  --lef-files $(GDS_LEFS) \
-	  --reference-dir $(FLOW_BUILD)
+	  --reference-dir $(dir $(FINAL_DEF))
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz \
 	  -rd design_name=aniso_accumulator \
-	  -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_def=$(FINAL_DEF) \
 	  -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" \
 	  -rd out_file=$@ \
-	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd tech_file=$(dir $(FINAL_DEF))klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 
-final: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds
+final: $(FINAL_DB) $(FINAL_GDS)

@@ -10,11 +10,51 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
+# Measure
+# ----------------------------------------------------------------------------
+# Insertion and skew over every sink at SS, SRAM clock pins included
+# (limits 350 ps and 80 ps). Clock gates are no sinks. A sink without a clock
+# arrival is counted apart, and the final measurement fails on it.
+proc measure_clock {clock {final 0}} {
+  set sinks [dict create]
+  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  if {$clock eq "clk"} {
+    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] -filter "name == rclk || name == wclk"] {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set arrivals {}
+  set unclocked 0
+  dict for {name pin} $sinks {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals [list $arrival $name]
+    } else {
+      incr unclocked
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest first
+  lassign [lindex $arrivals end] latest last
+  puts [format "cts: %s %d sinks, insertion %.1f to %.1f ps, skew %.1f ps, %d without clock" \
+    $clock [llength $arrivals] $earliest $latest [expr {$latest - $earliest}] $unclocked]
+  puts "    earliest $first, latest $last"
+  if {$final && $unclocked > 0} {
+    error "$clock: $unclocked sinks have no clock arrival"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a branch of their own and clocks them well
-# before the flops. The SRAM clock pins are taken off clk here and hung on
-# the nearest leaf of the flop tree afterwards.
+# before the flops. The SRAM clock pins are taken off clk here and get
+# buffers of their own on the flop tree afterwards.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
@@ -38,67 +78,251 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto the nearest leaf buffer of their clock
-# ----------------------------------------------------------------------------
-proc leaf_nets {root_net} {
-  set leaves {}
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      # Dummy loads of the tree builder drive nothing
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set below [leaf_nets $output]
-      if {[llength $below] == 0} {
-        lappend leaves [list $output $inst]
-      } else {
-        lappend leaves {*}$below
-      }
-    }
-  }
-  return $leaves
-}
-
-foreach {iterm net} $sram_pins {
-  set leaves [leaf_nets $net]
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_net buffer
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $leaf_net
-      set best_distance $distance
-    }
-  }
-  if {$best eq {}} {
-    set best $net
-  }
-  $iterm connect $best
-}
-
-# ----------------------------------------------------------------------------
-# Propagated clocks and hold repair
-# ----------------------------------------------------------------------------
-# The SDC is read again now that the tree exists, so port delays count from
-# the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock tree walk
+# ----------------------------------------------------------------------------
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] && [$inst findITerm Y] ne "NULL"}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  set pin [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Sink pins below a net, through buffers and clock gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set below [output_net $inst]
+      if {$below ne "NULL"} {
+        lappend sinks {*}[sinks_below $below]
+      }
+    } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
+      lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $values]
+}
+
+# Leaf nets of a clock: nets that drive flop or latch clock pins directly,
+# through clock gates too unless gates is 0
+proc leaf_nets {clock_net {gates 1}} {
+  set leaves {}
+  set below {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isClocked] && ![is_clock_gate $inst]} {
+      set leaves [list $clock_net]
+    } elseif {[$iterm isInputSignal] && ([is_clock_buffer $inst] || ($gates && [is_clock_gate $inst]))} {
+      set net [output_net $inst]
+      if {$net ne "NULL"} {
+        lappend below $net
+      }
+    }
+  }
+  foreach net $below {
+    lappend leaves {*}[leaf_nets $net $gates]
+  }
+  return [lsort -unique $leaves]
+}
+
+# ----------------------------------------------------------------------------
+# Latency balancing on the gate branches
+# ----------------------------------------------------------------------------
+# The tree builder balances the clock gates on their own macro tree and
+# estimates the subtrees below them coarsely. It gave the wide bank gates
+# (flops spread over 110 um of the row) delay buffers of their own, so their
+# flops came 80 to 100 ps after the rest. A delay buffer whose branch ends
+# later than the free leaves is therefore bypassed.
+set clk_net [$block findNet clk]
+set free_latest [lindex [arrivals [sinks_below [$block findNet clk_regs]]] end]
+measure_clock clk
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set output [output_net $inst]
+  set latest [lindex [arrivals [sinks_below $output]] end]
+  if {$latest eq "" || $latest <= $free_latest} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "cts: $bypassed delay buffers bypassed on late gate branches"
+measure_clock clk
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on buffers of their own
+# ----------------------------------------------------------------------------
+# The SRAMs stay on the free clock, so only leaves that no clock gate feeds
+# are used. Each clock pin of the SRAM loads 25 fF. Hung directly on a leaf, the two
+# pins slowed that leaf and its flops by about 30 ps. Each SRAM therefore
+# gets a buffer in front of its pin edge, fed from the input of the nearest
+# flop leaf buffer, so that it sits at the same level as that leaf. Where its
+# 50 fF still make it later than the flops of that leaf, the buffer is fed
+# from one level further up.
+set leaf_buffers {}
+foreach net [leaf_nets $clk_net 0] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaf_buffers [list [$driver getInst] $x $y]
+  }
+}
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
+set sram_buffers {}
+foreach {rclk rclk_net wclk wclk_net} $sram_pins {
+  set sram [$rclk getInst]
+  if {$rclk_net ne $clk_net || $wclk_net ne $clk_net} {
+    error "[$sram getName] is not clocked by clk alone"
+  }
+  set box  [$sram getBBox]
+  lassign [$rclk getAvgXY] found x y
+  set best {}
+  set best_distance -1
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set name   sram_clock_buffer_[incr sram_index]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $rclk connect $output
+  $wclk connect $output
+  if {[$sram getOrient] in {R0 MX}} {
+    set bx [expr {[$box xMin] - round(3.0 * $dbu)}]
+  } else {
+    set bx [expr {[$box xMax] + round(3.0 * $dbu)}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer $best $rclk
+}
+detailed_placement
+estimate_parasitics -placement
+measure_clock clk
+
+set raised 0
+foreach {buffer leaf rclk} $sram_buffers {
+  set sram_arrival [get_property [get_pins "[[$rclk getInst] getName]/rclk"] arrival_max_rise]
+  set leaf_latest  [lindex [arrivals [sinks_below [[$leaf findITerm Y] getNet]]] end]
+  set upper [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$sram_arrival > $leaf_latest + 5 && $upper ne "NULL" && [is_clock_buffer [$upper getInst]]} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[[$upper getInst] findITerm A] getNet]
+    incr raised
+  }
+}
+estimate_parasitics -placement
+puts "cts: $raised SRAM clock buffers fed one level up"
+measure_clock clk
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# A leaf whose first sink comes more than 70 ps before the latest sink of its
+# clock gets a buffer ahead of its driver, one per round, unless its own last
+# sink would then become the latest. Gated and free leaves are treated alike.
+proc delay_early_leaves {clock_net window} {
+  set leaves [leaf_nets $clock_net]
+  set all {}
+  foreach net $leaves {
+    lappend all {*}[sinks_below $net]
+  }
+  set latest [lindex [arrivals $all] end]
+  set delayed 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set leaf_arrivals [arrivals [sinks_below $net]]
+    if {[lindex $leaf_arrivals 0] >= $latest - $window
+        || [lindex $leaf_arrivals end] + 25 > $latest} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input  [$buffer findITerm A]
+    set name   clkdelay_[incr ::clock_delays]
+    set added  [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net    [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$added findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$added findITerm Y] connect $net
+    lassign [$buffer getLocation] x y
+    $added setLocation $x $y
+    $added setPlacementStatus PLACED
+    incr delayed
+  }
+  return $delayed
+}
+
+set clock_delays 0
+foreach round {1 2 3} {
+  set delayed [delay_early_leaves $clk_net 70]
+  puts "cts: round $round, $delayed early clk leaves delayed"
+  if {$delayed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  measure_clock clk
+}
+
+# ----------------------------------------------------------------------------
+# Propagated clocks and hold repair
+# ----------------------------------------------------------------------------
+# The SDC was read again once the tree existed, so port delays count from
+# the mean clock arrival.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -114,31 +338,7 @@ report_clock_latency -clocks {clk reg_clk} -include_internal_latency
 report_clock_skew
 sta::redirect_file_end
 
-# Insertion and skew over every sink at SS, SRAM clock pins included
-# (limits 350 ps and 80 ps). Clock gates are no sinks.
-proc measure_clock {clock} {
-  set sinks [dict create]
-  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
-    dict set sinks [get_full_name $pin] $pin
-  }
-  if {$clock eq "clk"} {
-    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_32x46"] -filter "name == rclk || name == wclk"] {
-      dict set sinks [get_full_name $pin] $pin
-    }
-  }
-  set arrivals {}
-  dict for {name pin} $sinks {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set earliest [lindex $arrivals 0]
-  set latest   [lindex $arrivals end]
-  puts [format "cts: %s %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" $clock \
-    [llength $arrivals] $earliest $latest [expr {$latest - $earliest}]]
-}
-measure_clock clk
-measure_clock reg_clk
+measure_clock clk 1
+measure_clock reg_clk 1
 
 write_db [stage_db 4_cts]

@@ -13,18 +13,25 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Views, written before extraction, which drops the router's patches
 # ----------------------------------------------------------------------------
-write_db      [stage_db 6_final]
-write_def     $build_dir/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
+file mkdir $build_dir/final
+write_db      $build_dir/final/aniso_accumulator.final.odb
+write_def     $build_dir/final/aniso_accumulator.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final/aniso_accumulator.final.v
+save_image -resolution 0.25 \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build_dir/final/aniso_accumulator.png
 
 # ----------------------------------------------------------------------------
 # Extraction, one SPEF read into each corner
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef -corner ss $build_dir/6_final.spef
-read_spef -corner ff $build_dir/6_final.spef
+write_spef $build_dir/final/aniso_accumulator.spef
+read_spef -corner ss $build_dir/final/aniso_accumulator.spef
+read_spef -corner ff $build_dir/final/aniso_accumulator.spef
 
 report_stage_timing final
 sta::redirect_file_begin [stage_report final.clock.rpt]

@@ -44,10 +44,18 @@ set core_target [expr {($cell_area + $macro_area) / $utilization + $keepout_size
 set die_height_estimate [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_target))) / 3}]
 
 # Core height is an even number of rows, so both core edges carry one net
-set core_height [expr {2 * $row_height * ceil(($die_height_estimate - 2 * $margin) / (2 * $row_height))}]
-set die_height  [expr {$core_height + 2 * $margin}]
-set die_width   [expr {$site_width * ceil(1.5 * $die_height / $site_width)}]
+set formula_core_height [expr {2 * $row_height * ceil(($die_height_estimate - 2 * $margin) / (2 * $row_height))}]
+set formula_die_height  [expr {$formula_core_height + 2 * $margin}]
+set formula_die_width   [expr {$site_width * ceil(1.5 * $formula_die_height / $site_width)}]
+
+# Outline fixed at RTL freeze from the frozen RTL's synthesized area
+# (6,362.8 um2 of standard cells). The formula above is kept as a check.
+set die_width   148.284
+set die_height  98.820
 set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: formula gives die %.3f x %.3f um, fixed die %.3f x %.3f um" \
+  $formula_die_width $formula_die_height $die_width $die_height]
 
 initialize_floorplan \
   -site      asap7sc7p5t \

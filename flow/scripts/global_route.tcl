@@ -26,8 +26,27 @@ global_route \
   -verbose
 
 # ----------------------------------------------------------------------------
-# Timing on global-route parasitics
+# Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# Both corners are loaded, so setup is repaired at SS and hold at FF. The
+# nets that legalization moves are routed again incrementally.
+estimate_parasitics -global_routing
+report_stage_timing global_route_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file [stage_report global_route_incremental.congestion.rpt]
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_stage_timing global_route
 

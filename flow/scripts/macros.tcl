@@ -93,40 +93,70 @@ close $grid_file
 # ----------------------------------------------------------------------------
 # Rows and tapcells
 # ----------------------------------------------------------------------------
-# cut_rows leaves placement blockages alone, so the rows through the keep-out
-# are split here, two sites short of its edges. The follow-pin rails then stop
-# there too, clear of the M1 and M2 obstructions.
+# Removes the sites of every row that overlap x0 to x1 (database units)
+# between y0 and y1, leaving whole sites on both sides
+proc clear_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site   [$row getSite]
+    set pitch  [$row getSpacing]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    set west_sites [expr {int(floor(double($x0 - $row_x) / $pitch))}]
+    set east_x     [expr {$row_x + $pitch * int(ceil(double($x1 - $row_x) / $pitch))}]
+    set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
+# The rows through the keep-out stop two sites short of its edges, so the
+# follow-pin rails stop clear of the M1 and M2 obstructions
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     set keepout [$blockage getBBox]
   }
 }
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= [$keepout yMin] || [$box yMin] >= [$keepout yMax]
-      || [$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]} {
-    continue
-  }
-  set site  [$row getSite]
-  set pitch [$row getSpacing]
-  set name  [$row getName]
-  set orient [$row getOrient]
-  lassign [$row getOrigin] x0 y0
-  set west_sites [expr {([$keepout xMin] - $x0) / $pitch - 2}]
-  set east_x0    [expr {$x0 + $pitch * (int(ceil(double([$keepout xMax] - $x0) / $pitch)) + 2)}]
-  set east_sites [expr {([$box xMax] - $east_x0) / $pitch}]
-  odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient HORIZONTAL $west_sites $pitch
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x0 $y0 $orient HORIZONTAL $east_sites $pitch
-  }
-}
+set site_width 54
+clear_rows [expr {[$keepout xMin] - 2 * $site_width}] [$keepout yMin] \
+  [expr {[$keepout xMax] + 2 * $site_width}] [$keepout yMax]
 
 # Rows stop 1.08 um from every macro
 set halo 1.080
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Pin fronts of the SRAMs
+# Every M4 track of a pin edge carries a pin, and the strap of the previous
+# period lies 0.78 to 2.38 um in front of it. Rows end 2.6 um from the pin
+# edge, so that no rail crosses that strap there and neither its via stacks
+# nor cells stand in the escape of the pins (DRT-0255 in channel 2).
+set pin_front [expr {round(2.600 * $dbu)}]
+set halo_dbu  [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMin] - $pin_front}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $pin_front}]
+  }
+  clear_rows $x0 [expr {[$box yMin] - $halo_dbu}] $x1 [expr {[$box yMax] + $halo_dbu}]
+}
+
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
