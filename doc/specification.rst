@@ -1026,10 +1026,21 @@ total                   28        29 with two lanes
 Every other ``clk`` register runs on the free clock, among them the valid
 bits and counts, the port and descriptor registers, the slot states, the fresh
 flags and the texel output register. Synthesis run ``synth-3`` reports 28
-``ICGx2`` cells. The gates carry most of the ``clk`` flops, and the trial
-clock tree of run ``cts-1`` reached 151 ps of skew at the slow corner against
-the 80 ps target, because each gate drives its own subtree. The target is
-open.
+``ICGx2`` cells.
+
+The tree is built as follows. The root is a BUFx12f, the buffers are LVT
+BUFx4 to BUFx12f, and the clock nets are routed on M5 to M7. The SRAM clock
+pins are taken off the net before the tree is built, because the tree
+builder would otherwise give them a branch of their own. Afterwards each
+SRAM gets its own BUFx8 placed 3 um in front of its pin edge, fed from the
+input net of the nearest ungated flop leaf, or from one level up where that
+leaf is late. Each SRAM clock pin loads 25 fF, and hung directly on a
+gate-feeding net it slowed the bank gates by 60 to 90 ps (run ``cts-1``:
+151 ps of skew). Delay buffers whose branch would end after the latest
+ungated flop are bypassed. Run ``cts-2`` gives 301.0 to 339.0 ps of insertion
+and 38.0 ps of skew at SS over 5,907 ``clk`` sinks, and 93.4 to 95.0 ps on
+``reg_clk``. With global-route parasitics the figures are 305.4 to 346.2 ps
+and 40.8 ps.
 
 11. Floorplan
 =============
@@ -1153,7 +1164,10 @@ both rows. The meta macro sits in the middle of its row, since its zero select
 and completion reach all four channel datapaths in one cycle. Each SRAM
 input needs room for about five hold buffers near its pin edge. The 58 data,
 address and enable inputs of a macro need about 290 buffers, about 21 um2 of
-its channel at the 0.073 um2 footprint of ``BUFx2`` (estimate).
+its channel at the 0.073 um2 footprint of ``BUFx2`` (estimate). The rows end
+2.6 um in front of every SRAM pin edge, so that no cell, rail or via stack
+stands between the pins and the routing channel, which costs 1.9% of the
+sites.
 
 11.5 Pins and layers
 --------------------

@@ -40,10 +40,27 @@ of them drives six gates at 139 ps slew) and arrive at 392 to 420 ps, while
 SRAM and register-file leaves arrive early. The skew also caused most of the
 3,547 hold buffers.
 
-3. Next
-=======
+3. Fix
+======
 
-The tree is to be built without the balancing buffers on the gate branches,
-with the gates placed and sized with their subtrees, and the early leaves
-delayed on their own leaf nets. Global routing of this database (``grt-1``)
+The SRAM clock pins (25 fF each) had been hung on the builder's delay-buffer
+nets that feed the bank clock gates, which slowed those nets to 139 ps of
+slew and made the bank branches 60 to 90 ps late. The tries that followed are
+listed below, all measured over every sink at SS with placement parasitics.
+
+=====  ==================================================  ============  ========
+Try    Change                                              Insertion     Skew
+=====  ==================================================  ============  ========
+0      run ``cts-1``                                       269-420 ps    151 ps
+1      SRAM pins on the nearest flop leaf                  302-371 ps    69 ps
+2      each SRAM on its own BUFx8                          295-367 ps    72 ps
+3      SRAM buffer fed one level up where late; late       301-339 ps    38 ps
+       balancing buffers bypassed (run ``cts-2``)
+=====  ==================================================  ============  ========
+
+Tries 1 and 2 could hang an SRAM on a gated leaf, so the flow searches only
+ungated leaves and stops when an SRAM is not on ``clk``. Run ``cts-2`` also
+needed 2,695 hold buffers instead of 3,547. With global-route parasitics the
+insertion is 305.4 to 346.2 ps, which leaves 3.8 ps of margin. A root buffer
+beside the ``clk`` pin cut 29 ps in a trial and is not yet in the flow. Global routing of this database (``grt-1``)
 had no overflow, but its setup WNS of -70.6 ps comes mostly from this skew.

@@ -31,6 +31,10 @@ coverage-1     57f9d74      signoff coverage     --        --          --       
 cts-1          place-3      clock tree, repair   +5.8      0.0         +3.8      --        --     8,548       skew 151 ps, missed (cts-1.rst)
 grt-1          cts-1        global route         -70.6     -16,604.6   -7.9      0         --     8,548       no repair after global route yet
 drt-1          grt-1        detailed route       --        --          --        --        --     --          stopped with DRT-0255 at SRAM pins (drt-1.rst)
+place-4        3b0a9bf      placement repair     +11.0     0.0         +1.8      --        --     see rec.    ideal clocks; 51,157 cells, committed SDC
+cts-2          place-4      clock tree, repair   +3.9      0.0         +4.6      --        --     8,494       skew 38.0 ps, insertion 339.0 ps, met (cts-1.rst)
+grt-2          cts-2        global route         +3.1      0.0         +5.0      0         --     8,518       after repair, -81.2 ps before
+drt-2          grt-2        detailed route       --        --          --        --        --     --          DRT-0255 again at channel-2 SRAM pins (drt-1.rst)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
