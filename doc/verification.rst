@@ -199,8 +199,10 @@ Script                              Target                                      
 ``scripts/scan_enable_column.tcl``  scan enable through a column of four within      fails on ``place-3`` (9,127 ps at the top
                                     the 10 ns shift period and 3.5 ns budgets        output), passes on a clean checkout's placed
                                                                                      database (4,151 ps)
-``scripts/scan_shift_sim.sh``       shift through the whole chain, one instance      fails on a netlist with a cut scan input; the
-                                    and a column of four                             clean run was not finished
+``scripts/scan_shift_sim.sh``       shift through the whole chain, one instance      passes on the ``place-3`` netlist (5,956 flops,
+                                    and a column of four                             two latches; a column of four, 23,824 bits,
+                                                                                     0 mismatches, run ``scan-1``); fails on a
+                                                                                     netlist with a cut scan input
 ==================================  ===============================================  =============================================
 
 6. Not Yet Run
@@ -210,8 +212,8 @@ The following checks have not been run on the present design:
 
 - the sign-off check gatesim (section 4);
 - shift-mode timing of ``scan_out`` on the extracted layout (DR-3, R2-3);
-- a scan shift simulation through a column of four instances (DR-3) to its
-  end on a final netlist.
+- a scan shift simulation on a final netlist (run ``scan-1`` used the
+  stitched netlist of the placed database ``place-3``).
 - the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
   derived only (``doc/specification.rst``, sections 3.2 and 3.3);
 - static IR drop and timing on the extracted layout.

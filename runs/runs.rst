@@ -35,6 +35,8 @@ place-4        3b0a9bf      placement repair     +11.0     0.0         +1.8     
 cts-2          place-4      clock tree, repair   +3.9      0.0         +4.6      --        --     8,494       skew 38.0 ps, insertion 339.0 ps, met (cts-1.rst)
 grt-2          cts-2        global route         +3.1      0.0         +5.0      0         --     8,518       after repair, -81.2 ps before
 drt-2          grt-2        detailed route       --        --          --        --        --     --          DRT-0255 again at channel-2 SRAM pins (drt-1.rst)
+scan-1         place-3      scan shift sim       --        --          --        --        --     --          one instance and a column of four, 0 mismatches
+ci-2           3b0a9bf      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in 28 minutes
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
