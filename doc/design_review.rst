@@ -64,8 +64,10 @@ The findings of the first review are listed below.
      - serious
      - The chain ends on a lockup latch on ``reg_clk``, transparent while the
        clock is low, which gives the joint half a period of hold margin.
-     - shift-mode timing
-     - not yet run
+     - shift-mode timing; scan shift simulation through a column of four
+     - the column shift passes on the ``place-3`` netlist without delays
+       (run ``scan-1``); shift-mode timing on the extracted layout not yet
+       run
    * - DR-4
      - A counter read of 1234 has been served and its acknowledge is in the
        ``reg_clk`` synchronizer when ``rst_n`` falls. The ``clk`` side clears,

@@ -6,6 +6,35 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_stage 5_1_global_route
 
+# M5 tracks off the SRAM pins
+# Where both an M3 and an M5 track cross the 24 nm M4 pins of an SRAM, the
+# maze router finds no path into them (DRT-0255 at channel 2). For the rows
+# of macros.tcl, a quarter-pitch offset keeps every M5 track off every pin.
+set block [ord::get_db_block]
+set m5    [[ord::get_db_tech] findLayer M5]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m5]
+make_tracks M5 -x_offset 0.024 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
+set m5_offset [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set pin_x0 [$box xMin]
+  } else {
+    set pin_x0 [expr {[$box xMax] - 24}]
+  }
+  set track [expr {$m5_offset + 48 * int(ceil(double($pin_x0 - $m5_offset) / 48))}]
+  if {$track <= $pin_x0 + 24} {
+    error "M5 track at [expr {$track / 1000.0}] um crosses the pins of [$inst getName]"
+  }
+}
+
+# Detailed routing has a larger share of the machine
+set_thread_count 6
+
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc [stage_report detail_route.drc.rpt] \

@@ -17,9 +17,11 @@ pins on the west edge, texel and credit pins on the east edge).
 ## Status
 
 The design is **not signed off**. RTL, reference model, testbench,
-constraints and the flow through placement are complete at full size; the
-clock tree, routing and the whole sign-off run are open (see
-`signoff/pending` and `runs/runs.rst`).
+constraints, the flow through placement, the clock tree and global routing
+are complete at full size, and the RTL is frozen at commit `17f740d` with the
+outline fixed at 148.284 x 98.820 um. Detailed routing stops at the pins of two
+SRAMs (`runs/drt-1.rst`), so there is no GDS yet and the whole sign-off run has
+not been made. Every known miss is listed in `signoff/pending`.
 
 The table gives the targets against the measured results. Each figure names
 its run in `runs/runs.rst`.
@@ -37,7 +39,8 @@ its run in `runs/runs.rst`.
 | Synthesized cells (size check)       | <= 156,000        | 52,564                           | synth-3             |
 | Starting utilization                 | 53%               | 53% (core 146.1 x 96.7 um)       | place-3             |
 | SLVT share                           | <= 32%            | 10.9% (placed)                   | place-3             |
-| Clock insertion / skew at SS         | <= 350 / 80 ps    | open                             |                     |
+| Clock insertion / skew at SS         | <= 350 / 80 ps    | 339.0 / 38.0 ps (placement RC)   | cts-2               |
+| Setup and hold at SS / FF, global route | >= 0           | +3.1 / +5.0 ps, overflow 0       | grt-2               |
 | Static IR drop                       | <= 3%             | open                             |                     |
 | Setup and hold, extracted, all modes | >= 0              | open                             |                     |
 
