@@ -341,4 +341,7 @@ sta::redirect_file_end
 measure_clock clk 1
 measure_clock reg_clk 1
 
+# Supply pins of the cells added in this stage
+global_connect
+
 write_db [stage_db 4_cts]

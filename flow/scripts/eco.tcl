@@ -74,4 +74,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 }
 report_stage_timing eco
 
+# Supply pins of the cells added in this stage
+global_connect
+
 write_db [stage_db 6_1_eco]

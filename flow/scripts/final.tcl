@@ -14,6 +14,9 @@ set block [ord::get_db_block]
 # Views, written before extraction, which drops the router's patches
 # ----------------------------------------------------------------------------
 file mkdir $build_dir/final
+# Supply pins of the cells added in this stage
+global_connect
+
 write_db      $build_dir/final/aniso_accumulator.final.odb
 write_def     $build_dir/final/aniso_accumulator.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final/aniso_accumulator.final.v

@@ -50,4 +50,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
+# Supply pins of the cells added in this stage
+global_connect
+
 write_db [stage_db 5_1_global_route]

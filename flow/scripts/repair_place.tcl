@@ -65,5 +65,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "placed: %d cells, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
 
+# Supply pins of the cells added in this stage
+global_connect
+
 write_db [stage_db 3_3_placed]
 save_layout_image 3_3_placed

@@ -138,9 +138,10 @@ foreach iterm [$scan_enable getITerms] {
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 dict for {key iterms} $tiles {
   lassign $key column row
-  set name "scan_enable_tile_${column}_$row"
-  set net [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  # The buffer and its net take different names, or the netlist written from
+  # the database declares one name twice
+  set net [odb::dbNet_create $block "scan_enable_tile_${column}_$row"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${column}_$row"]
   [$buffer findITerm A] connect $scan_enable
   [$buffer findITerm Y] connect $net
   set sum_x 0
