@@ -36,6 +36,8 @@ cts-2          place-4      clock tree, repair   +3.9      0.0         +4.6     
 grt-2          cts-2        global route         +3.1      0.0         +5.0      0         --     8,518       after repair, -81.2 ps before
 drt-2          grt-2        detailed route       --        --          --        --        --     --          DRT-0255 again at channel-2 SRAM pins (drt-1.rst)
 scan-1         place-3      scan shift sim       --        --          --        --        --     --          one instance and a column of four, 0 mismatches
+logic-grt      grt-2        signoff checks       --        --          --        --        --     --          netlist name clash, 13,920 loose supply pins (drt-1.rst)
+drt-3          grt-2        detailed route       --        --          --        --        --     --          no DRT-0255; 24,510 markers after iteration 0, unfinished
 ci-2           3b0a9bf      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in 28 minutes
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 

@@ -19,9 +19,10 @@ pins on the west edge, texel and credit pins on the east edge).
 The design is **not signed off**. RTL, reference model, testbench,
 constraints, the flow through placement, the clock tree and global routing
 are complete at full size, and the RTL is frozen at commit `17f740d` with the
-outline fixed at 148.284 x 98.820 um. Detailed routing stops at the pins of two
-SRAMs (`runs/drt-1.rst`), so there is no GDS yet and the whole sign-off run has
-not been made. Every known miss is listed in `signoff/pending`.
+outline fixed at 148.284 x 98.820 um. Detailed routing now passes the SRAM
+pins that stopped it twice, but has not finished (`runs/drt-1.rst`), so there
+is no GDS yet and the whole sign-off run has not been made. Every known miss
+is listed in `signoff/pending`.
 
 The table gives the targets against the measured results. Each figure names
 its run in `runs/runs.rst`.
