@@ -1191,8 +1191,15 @@ Each south pin and its north partner sit at the same x offset, so that
 abutted instances connect pin to pin. From the spans at the outline of run
 ``place-3``, the west pins have an average spacing of 0.30 um and the east
 pins 0.44 um. The south and north columns are 14.8 um wide, about 0.39 um per
-pin on each of two layers. Signals
-route on M1 to M7, and M8 and M9 carry only power.
+pin on each of two layers. Signals route on M1 to M7, and M8 and M9 carry
+only power.
+
+The SRAM pins are 24 x 24 nm M4 shapes that the router reaches only by a via,
+because the macro blocks M3 entirely and M4 from 0.1 um inside its edge. Where
+both an M3 and an M5 track crossed one pin column, the router found no path
+into the pins. The M5 tracks are therefore laid at an x offset of 0.024 um
+(pitch 0.048 um), which keeps every M5 track off every SRAM pin column at the
+fixed macro positions.
 
 12. Power Grid
 ==============
