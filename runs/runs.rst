@@ -38,6 +38,7 @@ drt-2          grt-2        detailed route       --        --          --       
 scan-1         place-3      scan shift sim       --        --          --        --        --     --          one instance and a column of four, 0 mismatches
 logic-grt      grt-2        signoff checks       --        --          --        --        --     --          netlist name clash, 13,920 loose supply pins (drt-1.rst)
 drt-3          grt-2        detailed route       --        --          --        --        --     --          no DRT-0255; 24,510 markers after iteration 0, unfinished
+ci-3           a6a0a4f      clean-checkout CI    +11.0     0.0         +1.8      --        --     --          .ci/run passes in 28 minutes; placed 51,157 cells
 ci-2           3b0a9bf      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in 28 minutes
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
