@@ -38,7 +38,7 @@ its run in `runs/runs.rst`.
 | Hold at FF, placed, ideal clocks     | >= 0              | +3.0 ps                          | place-3             |
 | Placed standard cells (estimate)     | about 52,000      | 51,188 (53,438 with taps)        | place-3             |
 | Synthesized cells (size check)       | <= 156,000        | 52,564                           | synth-3             |
-| Starting utilization                 | 53%               | 53% (core 146.1 x 96.7 um)       | place-3             |
+| Starting utilization                 | 53%               | 52.83% (die 148.284 x 98.820 um) | ci-3                |
 | SLVT share                           | <= 32%            | 10.9% (placed)                   | place-3             |
 | Clock insertion / skew at SS         | <= 350 / 80 ps    | 339.0 / 38.0 ps (placement RC)   | cts-2               |
 | Setup and hold at SS / FF, global route | >= 0           | +3.1 / +5.0 ps, overflow 0       | grt-2               |
