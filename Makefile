@@ -40,10 +40,15 @@ early: $(PLACE_DB)
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
+# The project's own checks then read the final database and its SPEF
+FINAL_CHECKS = CLOCK_CHECK_DB=$(FINAL_DB) SLVT_CHECK_DB=$(FINAL_DB) \
+               SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) \
+               CHECK_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef
+
 signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS); \
 	verdict=$$?; \
-	$(MAKE) --no-print-directory own-checks || verdict=1; \
+	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || verdict=1; \
 	exit $$verdict
 
 clean:

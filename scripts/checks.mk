@@ -14,13 +14,16 @@ SYNTH_CHECK_DB     ?= $(CHECKS_BUILD)/orfs/results/asap7/aniso_accumulator/base/
 SCAN_CHECK_DB      ?= $(CHECKS_BUILD)/3_3_placed.odb
 ENABLE_CHECK_DB    ?= $(CHECKS_BUILD)/3_3_placed.odb
 
+# Extracted parasitics of a routed database, if one is checked
+CHECK_SPEF         ?=
+
 .PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check-clock:
-	CHECK_DB=$(CLOCK_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree_report.tcl
+	CHECK_DB=$(CLOCK_CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/clock_tree_report.tcl
 
 check-slvt:
 	CHECK_DB=$(SLVT_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/slvt_share.tcl
@@ -33,7 +36,7 @@ check-scan:
 	$(CHECKS_DIR)/scan_shift_sim.sh $(SCAN_CHECK_DB)
 
 check-scan-enable:
-	CHECK_DB=$(ENABLE_CHECK_DB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/scan_enable_column.tcl
+	CHECK_DB=$(ENABLE_CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/scan_enable_column.tcl
 
 # Every check runs, and the target fails if any of them failed
 own-checks:

@@ -55,8 +55,18 @@ foreach net [$block getNets] {
     break
   }
 }
+# A routed database is timed with its extracted SPEF, read into both corners
 set parasitics placement
-if {$guided && ![catch {estimate_parasitics -global_routing}]} {
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    result parasitics 0 "no SPEF at $spef"
+    finish
+  }
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  set parasitics "extracted ($spef)"
+} elseif {$guided && ![catch {estimate_parasitics -global_routing}]} {
   set parasitics global_routing
 } else {
   estimate_parasitics -placement

@@ -26,7 +26,20 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
 }
 open_stage $::env(CHECK_DB)
 read_sdc [file join $repo_dir constraints aniso_accumulator.shift.sdc]
-estimate_parasitics -placement
+
+# A routed database is timed with its extracted SPEF
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    puts "FAIL: no SPEF at $::env(CHECK_SPEF)"
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+  read_spef -corner ss $::env(CHECK_SPEF)
+  read_spef -corner ff $::env(CHECK_SPEF)
+  puts "parasitics: extracted ($::env(CHECK_SPEF))"
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Delays of one instance at SS

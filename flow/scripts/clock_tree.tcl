@@ -85,6 +85,30 @@ read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+measure_clock clk
+
+# ----------------------------------------------------------------------------
+# Root buffer at the clk port
+# ----------------------------------------------------------------------------
+# The tree's root buffer stands near the middle of the core and the port
+# drives the 70 um of wire to it directly. A BUFx16f beside the port drives
+# that wire instead and takes about 30 ps off every clk arrival.
+set clk_net    [$block findNet clk]
+set clk_pin    [lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0]
+set root       [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clock_root_buffer]
+set root_net   [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $root_net
+set core [$block getCoreArea]
+$root setLocation [expr {[$core xMin] + 500}] [[$clk_pin getBBox] yMin]
+$root setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Clock tree walk

@@ -65,6 +65,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M5-M7
+  set_thread_count 8
   detailed_route \
     -output_drc [stage_report eco.drc.rpt] \
     -droute_end_iter 64 \

@@ -37,8 +37,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.400 -pitch $m9_p
 
 add_pdn_connect -grid core -layers {M1 M2}
 
-# Two cuts wide, so each stack blocks few M3 to M7 tracks
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# One cut a level, so each stack blocks few M3 to M7 tracks and no cut array
+# needs the wider V6 and V8 spacing of the deck
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 
 # ----------------------------------------------------------------------------
@@ -46,7 +47,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 # ----------------------------------------------------------------------------
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE \
   -orient {R0 MY MX R180} -halo {0 0 0 0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2
+# Two cuts a level. pdngen spaces V6 cuts by the LEF (34 nm) and the deck wants
+# 45 nm, and one cut pitch applies to the whole stack, so it is set for V8.
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 pdngen
 
