@@ -52,5 +52,12 @@ export CORNER             = WC
 # carry structures and the liberty ABC pass maps for delay.
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
+
+# ----------------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------------
+# Every flop keeps its RTL name, so that the netlist can be matched with the
+# RTL register by register. Arrays and tables are mapped before synthesis.
+export SYNTH_CANONICALIZE_TCL = $(REPO_DIR)/flow/synth_canonicalize.tcl
 export ABC_AREA           = 0
 export SYNTH_HIERARCHICAL = 0

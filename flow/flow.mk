@@ -89,7 +89,7 @@ FORCE:
 # Synthesis (ORFS)
 # ----------------------------------------------------------------------------
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/config.mk,DONT_USE_CELLS=$(DONT_USE))
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_canonicalize.tcl,DONT_USE_CELLS=$(DONT_USE))
 
 $(SYNTH_ODB): $(STAMPS)/synth
 	$(ORFS_MAKE) clean_synth

@@ -294,6 +294,7 @@ module aniso_accumulator_tb;
   // Register master and the instance below
   logic [1:0]  strap_next = 2'd0;
   logic        scan_enable_next = 1'b0;
+  bit          scan_shifting    = 1'b0;
   bit          master_req = 1'b0;
   bit          master_write = 1'b0;
   logic [7:0]  master_address = '0;
@@ -2102,11 +2103,18 @@ module aniso_accumulator_tb;
       register_write(11, 32'hFFFF_FFFF);
       check_counters();
 
-      // Scan enable passes through
+      // Scan enable passes through. It is 0 in functional mode, and in a
+      // netlist with scan the chains shift while it is 1, so the protocol
+      // checks pause and both resets follow.
+      scan_shifting    = 1'b1;
       scan_enable_next = 1'b1;
       wait_cycles(4);
       scan_enable_next = 1'b0;
       wait_cycles(4);
+      hold_resets();
+      scan_shifting = 1'b0;
+      wait_register_cycles(1);
+      release_resets();
     endtask
 
     // ========================================================================
@@ -2428,6 +2436,8 @@ module aniso_accumulator_tb;
 
     if (scan_enable_out !== scan_enable_in)
       bench::fail("scan_enable_out does not follow scan_enable_in");
+    if (scan_shifting)
+      return;
 
     // Reset cycles
     if (in_reset) begin
@@ -2575,7 +2585,7 @@ module aniso_accumulator_tb;
       $display("trace reg %0d: rst_n %b in_reset %b last %b | in req %b wr %b addr %h ack %b | out req %b wr %b addr %h ack %b rdata %h",
                reg_cycle, reg_rst_n, register_in_reset, register_reset_last, chain_in_req, chain_in_write, chain_in_addr,
                chain_in_ack, chain_out_req, chain_out_write, chain_out_addr, chain_out_ack, chain_out_rdata);
-    if (reg_cycle > 3) begin
+    if (reg_cycle > 3 && !scan_shifting) begin
       if (register_reset_last || register_in_reset) begin
         if (chain_out_req || chain_out_write || chain_out_addr != 0 || chain_out_wdata != 0 ||
             chain_out_ack || chain_out_rdata != 0)
