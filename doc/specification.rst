@@ -1086,7 +1086,10 @@ the formula's result beside it.
    die, with a margin of 1.08 um                     = 148.284 x 98.820 um
 
 After the freeze an RTL change needs a reason from a report, a review finding
-or a failing test. Every coordinate below is given as a fraction of the die
+or a failing test. A later change to the synthesis script, which maps the
+register arrays to flops before Yosys can widen their words (run ``logic-2``),
+gives 52,334 standard cells and 6,346.0 um2 from the same RTL. The outline
+stays as fixed, at a starting utilization of 52.7%. Every coordinate below is given as a fraction of the die
 width ``W`` and height ``H``, and the figures in micrometres are those of the
 fixed outline.
 
@@ -1213,6 +1216,13 @@ an M8 strap of its net happens to lie on it, and the other rails would float
 its net at each crossing, since every vertical strap crosses every rail. M9
 straps also drop via stacks to the SRAMs' M4 supply strips, which run across
 each macro for 5.89 um.
+
+Each stack to a rail has one cut a level, which keeps its pads narrow on M3
+to M7. The stacks to the SRAM strips have two cuts a level at a pitch of
+0.114 um. The grid generator spaces cut arrays by the technology LEF, which
+allows 34 nm between V6 cuts where the KLayout deck wants 45 nm, and takes
+one cut pitch for a whole stack, so the pitch is set by V8 (57 nm of
+spacing).
 
 M8 runs only over the keep-out, where there are no rails, and joins the M9
 straps there through V8 arrays. Wherever an M8 strap crosses the rows, a stack
