@@ -40,6 +40,14 @@ logic-grt      grt-2        signoff checks       --        --          --       
 drt-3          grt-2        detailed route       --        --          --        --        --     --          no DRT-0255; 24,510 markers after iteration 0, unfinished
 ci-3           a6a0a4f      clean-checkout CI    +11.0     0.0         +1.8      --        --     --          .ci/run passes in 28 minutes; placed 51,157 cells
 ci-2           3b0a9bf      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in 28 minutes
+logic-2        25655ad      signoff logic        --        --          --        --        --     --          rtl failed on names, gatesim on the bench (logic-2.rst)
+synth-4        9349b07      synthesis            --        --          --        --        --     6,346.0     52,334 cells, arrays mapped before Yosys (logic-2.rst)
+place-5        9349b07      placement repair     +7.4      0.0         +2.1      --        --     7,990       ideal clocks; 50,977 cells, SLVT 11.4%
+cts-3          place-5      clock tree, repair   +6.1      0.0         +5.0      --        --     8,438       clk 268.4 to 305.3 ps, skew 36.9 ps, root buffer
+grt-3          cts-3        global route         +5.2      0.0         +5.0      0         --     8,454       after repair, -62.4 ps before
+logic-3        grt-3        signoff logic        --        --          --        --        --     --          eight logic and function checks pass (logic-2.rst)
+deck-1         grt-3        signoff drc          --        --          --        --        --     --          unrouted GDS: drc passes on 36 of 150 windows
+ci-4           13a8d14      clean-checkout CI    +7.4      0.0         +2.1      --        --     --          .ci/run passes in 23 minutes
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

@@ -7,14 +7,11 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_1_global_route
 
 # M5 tracks off the SRAM pins
-# Where both an M3 and an M5 track cross the 24 nm M4 pins of an SRAM, the
-# maze router finds no path into them (DRT-0255 at channel 2). For the rows
-# of macros.tcl, a quarter-pitch offset keeps every M5 track off every pin.
+# The floorplan offsets the M5 tracks so that none crosses an SRAM pin
+# column, where an M5 and an M3 track together left no path into the pins
+# (DRT-0255). A change of the macro rows could undo that, so it is checked.
 set block [ord::get_db_block]
 set m5    [[ord::get_db_tech] findLayer M5]
-odb::dbTrackGrid_destroy [$block findTrackGrid $m5]
-make_tracks M5 -x_offset 0.024 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
-
 set m5_offset [lindex [[$block findTrackGrid $m5] getGridPatternX 0] 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {

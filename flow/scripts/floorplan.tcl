@@ -63,6 +63,19 @@ initialize_floorplan \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# M4 and M5 tracks on the SRAM pins
+# The SRAM pins are 24 nm squares on M4 at the macro's edge. M4 tracks offset
+# by 36 nm run through the pin centres of the south row on the core edge, and
+# macros.tcl fits the north row to them. Off the tracks, the pins could be
+# reached only by vias, which left thousands of M4 and M5 markers. M5 tracks
+# offset by 24 nm keep off every pin column, where an M5 and an M3 track
+# together left no path into the pins (DRT-0255).
+foreach layer {M4 M5} {
+  odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+}
+make_tracks M5 -x_offset 0.024 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
+
 puts [format "floorplan: %d cells, %.1f um2; %d macros, %.1f um2" \
   $cell_count $cell_area $macro_count $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%.1f um2 against %.1f), die %.3f x %.3f um" \

@@ -72,8 +72,25 @@ set north_orient {R180 MX R180 MX R180}
 # ----------------------------------------------------------------------------
 # Place both rows
 # ----------------------------------------------------------------------------
-set south_y $core_y0
-set north_y [expr {$core_y1 - $macro_height}]
+# Each row stands where its pins lie on M4 tracks: the south row on the core
+# edge, the north row up to one track pitch below it.
+set m4_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_box  [[lindex [[[[ord::get_db] findMaster fakeregfile_32x46] findMTerm {rdata_out[0]}] getMPins] 0] getGeometry]
+set pin_low  [expr {([[lindex $pin_box 0] yMin] + [[lindex $pin_box 0] yMax]) / 2}]
+set pin_high [expr {round($macro_height * $dbu) - $pin_low}]
+
+proc on_m4_track {y pin} {
+  global m4_origin m4_pitch
+  return [expr {$y - (($y + $pin - $m4_origin) % $m4_pitch + $m4_pitch) % $m4_pitch}]
+}
+
+set south_y [expr {round($core_y0 * $dbu)}]
+if {[on_m4_track $south_y $pin_low] != $south_y} {
+  error "south SRAM pins miss the M4 tracks at the core edge"
+}
+set south_y [expr {$south_y / double($dbu)}]
+set north_y [expr {[on_m4_track [expr {round(($core_y1 - $macro_height) * $dbu)}] $pin_high] / double($dbu)}]
 foreach {bank y orients} [list 0 $south_y $south_orient 1 $north_y $north_orient] {
   foreach inst [bank_macros $bank] offset $offsets orient $orients {
     set x [expr {$row_start + $offset}]

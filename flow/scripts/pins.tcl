@@ -27,12 +27,11 @@ proc ports_of {patterns} {
   return $names
 }
 
-# Track grid of each pin layer (offset and pitch in um, from make_tracks)
-array set track {
-  M4 {0.012 0.048}
-  M5 {0.012 0.048}
-  M6 {0.016 0.064}
-  M7 {0.016 0.064}
+# Track grid of each pin layer (offset and pitch in um, from the floorplan)
+foreach {layer direction} {M4 Y M5 X M6 Y M7 X} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPattern$direction 0] origin count step
+  set track($layer) [list [expr {$origin / 1000.0}] [expr {$step / 1000.0}]]
 }
 array set pin_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set pin_depth 0.240
