@@ -343,6 +343,52 @@ foreach round {1 2 3} {
 }
 
 # ----------------------------------------------------------------------------
+# reg_clk delayed to the clk tree
+# ----------------------------------------------------------------------------
+# In shift mode the tester drives both clocks in phase, so the functional
+# paths from reg_clk into clk flops are timed with hold, and clk's 200 ps more
+# insertion made them miss by up to 143 ps. In functional mode these paths
+# are asynchronous crossings, so the added latency costs nothing there.
+# Buffers go in front of the reg_clk root until its mean arrival is within
+# 10 ps of clk's.
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+set reg_clk_net [$block findNet reg_clk]
+set reg_clk_pin [lindex [[lindex [$reg_clk_net getBTerms] 0] getBPins] 0]
+set reg_clk_y   [[$reg_clk_pin getBBox] yMin]
+set delay_index 0
+set target [expr {[mean_arrival clk] - 10.0}]
+while {[mean_arrival reg_clk] < $target && $delay_index < 16} {
+  set name   reg_clk_delay_[incr delay_index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$reg_clk_net getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $reg_clk_net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {[[$block getCoreArea] xMin] + 500 + 1000 * $delay_index}] $reg_clk_y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers on reg_clk, mean arrival %.1f ps against clk %.1f ps" \
+  $delay_index [mean_arrival reg_clk] [mean_arrival clk]]
+
+# ----------------------------------------------------------------------------
 # Propagated clocks and hold repair
 # ----------------------------------------------------------------------------
 # The SDC was read again once the tree existed, so port delays count from

@@ -47,9 +47,12 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # ----------------------------------------------------------------------------
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE \
   -orient {R0 MY MX R180} -halo {0 0 0 0}
-# Two cuts a level. pdngen spaces V6 cuts by the LEF (34 nm) and the deck wants
-# 45 nm, and one cut pitch applies to the whole stack, so it is set for V8.
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+# Cuts fill each crossing of a strap and a supply strip. Each SRAM draws its
+# 1.7 mA through one strip in the drop analysis, and two cuts a level left
+# 30 mV (4.8%) there. pdngen spaces V6 cuts by the LEF (34 nm) where the deck
+# wants 45 nm, and one cut pitch applies to the whole stack, so it is set
+# for V8 (57 nm of spacing).
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 

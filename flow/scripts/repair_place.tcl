@@ -19,6 +19,11 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 # repair_design (4.4 ns of slew at the tile buffers in the first run). The
 # case is lifted for electrical repair only.
 unset_case_analysis [get_ports scan_enable_in]
+
+# Port buffers
+# Every port meets one buffer placed at its pin, so the neighbour's driver
+# and load see a known cell, and internal logic never drives a pin directly.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_enable_in]
