@@ -66,8 +66,11 @@ The findings of the first review are listed below.
        clock is low, which gives the joint half a period of hold margin.
      - shift-mode timing; scan shift simulation through a column of four
      - the column shift passes on the ``place-3`` netlist without delays
-       (run ``scan-1``); shift-mode timing on the extracted layout not yet
-       run
+       (run ``scan-1``); in shift mode on the extracted layout (run
+       ``signoff-0``) hold misses on 235 endpoints at SS (-143.4 ps), and
+       the paths reported run from ``reg_clk`` flops into ``clk`` flops
+       (234 such endpoints in the project's own timing of that database);
+       the flow now delays ``reg_clk`` to ``clk``, not yet measured
    * - DR-4
      - A counter read of 1234 has been served and its acknowledge is in the
        ``reg_clk`` synchronizer when ``rst_n`` falls. The ``clk`` side clears,
@@ -146,8 +149,10 @@ The findings of the first review are listed below.
        insertion (at most 350 ps) and skew (at most 80 ps) over every sink,
        and an unmet figure stands in ``signoff/pending``.
      - project clock tree script
-     - clock tree runs so far miss the skew target (151 ps against 80 ps at
-       SS, trial run ``cts-1``), open
+     - met on the extracted database of ``drt-5`` (run ``clock-0``): ``clk``
+       251.3 to 286.8 ps and 35.6 ps of skew at SS over all 5,879 sinks,
+       SRAM clock pins included; the first tree missed (151 ps of skew,
+       ``cts-1``)
    * - DR-11
      - Eight queue entries of 218 bits are 1,744 flops, about 850 um2 with
        their multiplexers, 93% of the 915 um2 region first planned. The
@@ -214,5 +219,6 @@ The cases of the second review are listed below.
      - shift-mode timing; ``scripts/scan_enable_column.tcl``
      - the column check fails on ``place-3`` (unrepaired scan enable net,
        9,127 ps at the top output) and passes on the placed database of a
-       clean checkout (4,151 ps against 6,500 ps); shift-mode timing on the
-       extracted layout not yet run
+       clean checkout (4,151 ps against 6,500 ps); in shift mode on the
+       extracted layout (``signoff-0``) ``scan_out`` has 1,303.7 ps of setup
+       slack at SS and meets hold

@@ -2,9 +2,9 @@
 .. logic-2.rst: netlist checks ahead of detailed routing
 .. ===========================================================================
 
-=========================================
+==========================================
 Run logic-2: Netlist Checks Before Routing
-=========================================
+==========================================
 
 The logic and function checks of ``signoff`` were run on the global-route
 database of commit ``25655ad`` (``signoff run --only`` with a copy of the

@@ -2,9 +2,9 @@
 .. route-1.rst: detailed routing on the routing grid of the SRAM pins
 .. ===========================================================================
 
-=================================================
+==================================================
 Runs drt-4 to drt-6: Detailed Routing and the Grid
-=================================================
+==================================================
 
 Run ``drt-4`` routed the global-route database ``grt-3`` (commit ``13a8d14``)
 with the flow's ``detail_route.tcl``, eight threads and up to 64
@@ -56,7 +56,10 @@ ports. The M5 guard of ``detail_route.tcl`` stays.
 
 Run ``drt-6`` on the rebuilt database (commit ``a49ec24``) gave no pin
 access warning at all. After iteration 0 it had 12,833 markers against
-24,600, with few left on M4 and M5.
+24,600, with few left on M4 and M5, and iteration 1 had brought them to
+3,811 at 80% when the run was stopped, so that the fixes of
+``signoff-0.rst`` could go into the flow first. No database of this run was
+written.
 
 ================  ============  ============
 After iter. 0     ``drt-4``     ``drt-6``

@@ -48,6 +48,14 @@ grt-3          cts-3        global route         +5.2      0.0         +5.0     
 logic-3        grt-3        signoff logic        --        --          --        --        --     --          eight logic and function checks pass (logic-2.rst)
 deck-1         grt-3        signoff drc          --        --          --        --        --     --          unrouted GDS: drc passes on 36 of 150 windows
 ci-4           13a8d14      clean-checkout CI    +7.4      0.0         +2.1      --        --     --          .ci/run passes in 23 minutes
+drt-4          grt-3        detailed route       --        --          --        --        --     --          stopped in iteration 3 at 10,383 markers (route-1.rst)
+drt-5          grt-3        detailed route       --        --          --        --        --     --          12,035 markers after two iterations, scratch copy (route-1.rst)
+signoff-0      drt-5        whole signoff        +8.8      --          -143.4    --        316    7,367.2     FAIL: routing, ir, drc, lvs, slack, electrical (signoff-0.rst)
+clock-0        drt-5        own checks           --        --          --        --        --     --          clk 251.3 to 286.8 ps, skew 35.6 ps, SLVT 10.96% (signoff-0.rst)
+place-6        a49ec24      placement repair     +14.7     0.0         +1.9      --        --     7,991       ideal clocks; 50,965 cells, SLVT 11.5%
+cts-4          place-6      clock tree, repair   +6.1      0.0         +4.9      --        --     8,431       clk 266.3 to 300.0 ps, skew 33.7 ps
+grt-4          cts-4        global route         +4.9      0.0         +4.8      0         --     8,455       after repair, -80.0 ps before
+drt-6          grt-4        detailed route       --        --          --        --        --     --          no pin warning; 12,833 after iter. 0, stopped (route-1.rst)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

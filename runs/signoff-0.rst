@@ -100,8 +100,9 @@ of standard cells.
 - **ir**: every standard cell stays within 6.0 mV (1%) of the supply. The
   drop is at the SRAMs, whose 1.7 mA each the analysis draws through one M4
   supply strip, and that strip's stack from M9 had two cuts a level.
-- **slack, shift**: every miss is a path from a ``reg_clk`` flop into a
-  ``clk`` flop. The tester drives both clocks in phase in shift mode, and the
+- **slack, shift**: the reported misses are paths from ``reg_clk`` flops
+  into ``clk`` flops, and OpenSTA on the same database with the flow's SPEF
+  finds 234 such endpoints at SS against the tool's 235. The tester drives both clocks in phase in shift mode, and the
   ``clk`` tree is about 170 ps longer. In functional mode these paths are
   asynchronous crossings with no hold check.
 - **slack, func FF**: three probe inputs miss hold by up to 1.3 ps, since no
@@ -118,21 +119,40 @@ of standard cells.
 The fixes listed below are in the flow after this run. None of them has yet
 been through detailed routing and a whole run.
 
-===============  ===================================================================  ==========
-Miss             Change                                                               Commit
-===============  ===================================================================  ==========
-routing, drc,    M4 tracks through the SRAM pin centres, north row 12 nm lower, M5     ``a49ec24``
-lvs              offset set before the ports
-ir               stacks to the SRAM strips filled with cuts at 0.114 um                see run table
-slack, shift     ``reg_clk`` delayed by buffers at its root to ``clk``'s mean arrival  see run table
-electrical       ``buffer_ports`` on every input and output before electrical repair  see run table
-slack, func FF   the ECO stage repairs hold on the extracted database                 existing
-===============  ===================================================================  ==========
+=================  ====================================================================  ============
+Miss               Change                                                                Commit
+=================  ====================================================================  ============
+routing, drc, lvs  M4 tracks through the SRAM pin centres, north row 12 nm lower, M5      ``a49ec24``
+                   offset set before the ports
+ir                 stacks to the SRAM strips filled with cuts at 0.114 um                ``8747c95``
+slack, shift       ``reg_clk`` delayed by buffers at its root to ``clk``'s mean arrival  ``8747c95``
+electrical         ``buffer_ports`` on every input and output before electrical repair   ``8747c95``
+slack, func FF     the ECO stage repairs hold on the extracted database                  earlier
+=================  ====================================================================  ============
 
-4. Not Run or Not Judged
+4. Project Checks
+=================
+
+The project's clock and Vt scripts ran on the same database, with its
+extracted SPEF read into both corners (run ``clock-0``).
+
+.. code-block:: text
+
+   clk_insertion_max_ps: 286.8
+   clk_insertion_min_ps: 251.3
+   clk_skew_ps: 35.6
+   sram_clock_min_ps: 271.5
+   sram_clock_max_ps: 286.8
+   reg_clk_insertion_max_ps: 87.6
+   reg_clk_skew_ps: 3.3
+   10 passed, 0 failed
+   slvt_share_pct: 10.96
+   2 passed, 0 failed
+
+5. Not Run or Not Judged
 ========================
 
-The scan shift simulation and the other project checks did not run on this
-database. The deck ran on 36 of the die's 150 windows, as it does by
+The scan shift simulation and the scan enable column check did not run on
+this database. The deck ran on 36 of the die's 150 windows, as it does by
 default. The SRAM has only a typical timing view, so paths through it are
 estimates, and its power and drop come from the 1.2 mW of the limits.

@@ -8,42 +8,57 @@ divides by the weight sum with round-to-nearest-even and returns one texel per
 request. The chip places it 384 times, four per shader cluster in an abutted
 column, with the register chain and scan chain passing through by abutment.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of run `place-3` (SRAM rows on the south
+The picture is the final database of run `drt-5`, written by
+`flow/scripts/final.tcl` and reduced to 64 colours (SRAM rows on the south
 and north edges, the monitor keep-out right of centre, probe and descriptor
-pins on the west edge, texel and credit pins on the east edge).
+pins on the west edge, texel and credit pins on the east edge), whose
+detailed routing was stopped after two iterations.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench,
-constraints, the flow through placement, the clock tree and global routing
-are complete at full size, and the RTL is frozen at commit `17f740d` with the
-outline fixed at 148.284 x 98.820 um. Detailed routing now passes the SRAM
-pins that stopped it twice, but has not finished (`runs/drt-1.rst`), so there
-is no GDS yet and the whole sign-off run has not been made. Every known miss
-is listed in `signoff/pending`.
+The design is **not signed off**. The whole `signoff` run has been made once,
+as run `signoff-0` on a database whose detailed routing had stopped after two
+iterations, and its verdict was SIGNOFF FAIL: routing, DRC, LVS, IR drop,
+hold slack and port buffers failed, and every other check passed
+(`runs/signoff-0.rst`). The flow now carries a fix for each of those misses,
+but no database of the current flow has finished detailed routing, so none
+of the fixes has been measured on a routed design. The RTL is frozen at
+commit `17f740d`, with the outline fixed at 148.284 x 98.820 um. Every known
+miss is listed in `signoff/pending`.
+
+This is one flat block, so its own timing is the flat timing: there is no
+level below it whose views would need a separate flat check.
 
 The table gives the targets against the measured results. Each figure names
 its run in `runs/runs.rst`.
 
-| Target                               | Limit             | Measured                         | Run                 |
-|--------------------------------------|-------------------|----------------------------------|---------------------|
-| Sustained probe rate                 | >= 1,400 / kcycle | 1,425                            | bench-2 (57f9d74)   |
-| Single-probe texel rate              | >= 1,000 / kcycle | 1,000                            | bench-2 (57f9d74)   |
-| Last probe to texel, no contention   | <= 16 cycles      | 10                               | bench-2 (57f9d74)   |
-| Mutants caught, all / control        | 26/30, 14/20      | 29/30, 20/20                     | bench-2 (57f9d74)   |
-| Coverage, lines / branches           | 90% / 90%         | 99.56% / 99.56%                  | coverage-1 (57f9d74)|
-| Setup at SS, placed, ideal clocks    | WNS >= -62 ps     | +11.6 ps, TNS 0                  | place-3             |
-| Hold at FF, placed, ideal clocks     | >= 0              | +3.0 ps                          | place-3             |
-| Placed standard cells (estimate)     | about 52,000      | 51,188 (53,438 with taps)        | place-3             |
-| Synthesized cells (size check)       | <= 156,000        | 52,564                           | synth-3             |
-| Starting utilization                 | 53%               | 52.83% (die 148.284 x 98.820 um) | ci-3                |
-| SLVT share                           | <= 32%            | 10.9% (placed)                   | place-3             |
-| Clock insertion / skew at SS         | <= 350 / 80 ps    | 339.0 / 38.0 ps (placement RC)   | cts-2               |
-| Setup and hold at SS / FF, global route | >= 0           | +3.1 / +5.0 ps, overflow 0       | grt-2               |
-| Static IR drop                       | <= 3%             | open                             |                     |
-| Setup and hold, extracted, all modes | >= 0              | open                             |                     |
+| Target                                  | Limit             | Measured                                   | Run         |
+|-----------------------------------------|-------------------|--------------------------------------------|-------------|
+| Sustained probe rate                    | >= 1,400 / kcycle | 1,425                                      | signoff-0   |
+| Single-probe texel rate                 | >= 1,000 / kcycle | 1,000                                      | signoff-0   |
+| Last probe to texel, no contention      | <= 16 cycles      | 10                                         | signoff-0   |
+| Mutants caught, all / control           | 85% / 70%         | 96.7% / 100%                               | signoff-0   |
+| Coverage, lines / branches              | 90% / 90%         | 99.56% / 99.56%                            | signoff-0   |
+| Setup, func, SS / TT / FF               | >= 0              | +8.8 / +222.9 / +291.7 ps                  | signoff-0   |
+| Hold, func, SS / TT / FF                | >= 0              | +7.4 / +3.5 / **-1.3** ps                  | signoff-0   |
+| Setup, shift, SS / TT / FF              | >= 0              | +1,147.5 / +1,177.8 / +1,194.2 ps          | signoff-0   |
+| Hold, shift, SS / TT / FF               | >= 0              | **-143.4 / -116.2 / -101.8** ps            | signoff-0   |
+| Static IR drop, VDD / VSS               | <= 3%             | **4.80% / 4.68%** (at the SRAMs)           | signoff-0   |
+| DRC markers beyond a stock block        | 0                 | **316** (36 of 150 windows)                | signoff-0   |
+| Router markers / LVS shorts             | 0 / 0             | **11,823 / 452**                           | signoff-0   |
+| Power on the workload, SS               | --                | 64.54 mW (56.41 mW in the SRAMs)           | signoff-0   |
+| clk insertion / skew at SS, extracted   | <= 350 / 80 ps    | 251.3 to 286.8 / 35.6 ps                   | clock-0     |
+| reg_clk insertion / skew at SS          | <= 350 / 80 ps    | 84.3 to 87.6 / 3.3 ps                      | clock-0     |
+| SLVT share of cells                     | <= 32%            | 10.96%                                     | clock-0     |
+| Synthesized cells (size check)          | <= 156,000        | 52,334                                     | synth-4     |
+| Starting utilization                    | 53%               | 52.7% (die 148.284 x 98.820 um, 14,653 um2) | ci-5       |
+| Scan enable through a column of four    | <= 6,500 ps       | 4,149 ps (placed)                          | ci-2        |
+| Scan shift, one instance and four       | 0 mismatches      | 0 (placed netlist of `place-3`)            | scan-1      |
+
+Figures in bold miss their limits. The scan shift simulation has not run on
+a routed netlist.
 
 ## Layout of the repository
 
