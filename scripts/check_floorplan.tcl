@@ -230,6 +230,17 @@ if {[llength $macros] != 10} {
   fail "[llength $macros] macros, 10 expected"
 }
 
+# SRAM pins on the M4 tracks
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach inst $macros {
+  set pin_box [[$inst findITerm {rdata_out[0]}] getBBox]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {($pin_y - $m4_origin) % $m4_pitch != 0} {
+    fail "pins of [string map {\\ {}} [$inst getName]] lie off the M4 tracks"
+  }
+}
+
 foreach inst $macros {
   set name   [string map {\\ {}} [$inst getName]]
   set orient [$inst getOrient]
@@ -241,8 +252,9 @@ foreach inst $macros {
     }
   } elseif {[string match u_bank1.* $name]} {
     set allowed {MX R180}
-    if {[$bbox yMax] != [$core yMax]} {
-      fail "$name is not flush with the north core edge"
+    # The north row may stand up to one M4 pitch low, where its pins meet the tracks
+    if {[$bbox yMax] > [$core yMax] || [$bbox yMax] <= [$core yMax] - $m4_pitch} {
+      fail "$name is not within one M4 pitch below the north core edge"
     }
   } else {
     fail "macro $name belongs to no bank"
@@ -458,17 +470,25 @@ if {[llength $scan_flops] == 0} {
         set drives_out 1
       }
     }
-    if {!$drives_out} {
-      foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-            if {[$bterm getName] eq "scan_out"} {
-              set drives_out 1
+    # Through the port buffer and any repair buffers ahead of it
+    set nets [list [[$last findITerm Q] getNet]]
+    for {set depth 0} {$depth < 4 && !$drives_out && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            foreach bterm [$output getBTerms] {
+              if {[$bterm getName] eq "scan_out"} {
+                set drives_out 1
+              }
             }
+            lappend next $output
           }
         }
       }
+      set nets $next
     }
     if {!$drives_out} {
       fail "the last lockup latch does not drive scan_out"

@@ -349,8 +349,8 @@ foreach round {1 2 3} {
 # paths from reg_clk into clk flops are timed with hold, and clk's 200 ps more
 # insertion made them miss by up to 143 ps. In functional mode these paths
 # are asynchronous crossings, so the added latency costs nothing there.
-# Buffers go in front of the reg_clk root until its mean arrival is within
-# 10 ps of clk's.
+# Buffers go in front of the reg_clk root until its mean arrival is the
+# nearest it can be to clk's.
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
@@ -368,8 +368,10 @@ set reg_clk_net [$block findNet reg_clk]
 set reg_clk_pin [lindex [[lindex [$reg_clk_net getBTerms] 0] getBPins] 0]
 set reg_clk_y   [[$reg_clk_pin getBBox] yMin]
 set delay_index 0
-set target [expr {[mean_arrival clk] - 10.0}]
+set target      [mean_arrival clk]
+set before      [mean_arrival reg_clk]
 while {[mean_arrival reg_clk] < $target && $delay_index < 16} {
+  set before [mean_arrival reg_clk]
   set name   reg_clk_delay_[incr delay_index]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -383,6 +385,22 @@ while {[mean_arrival reg_clk] < $target && $delay_index < 16} {
   $buffer setLocation [expr {[[$block getCoreArea] xMin] + 500 + 1000 * $delay_index}] $reg_clk_y
   $buffer setPlacementStatus PLACED
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# The last buffer stays only if it brings reg_clk nearer to clk
+if {$delay_index > 0 && [mean_arrival reg_clk] - $target > $target - $before} {
+  set buffer [$block findInst reg_clk_delay_$delay_index]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $reg_clk_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr delay_index -1
   estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers on reg_clk, mean arrival %.1f ps against clk %.1f ps" \
