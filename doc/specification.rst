@@ -1042,6 +1042,17 @@ and 38.0 ps of skew at SS over 5,907 ``clk`` sinks, and 93.4 to 95.0 ps on
 ``reg_clk``. With global-route parasitics the figures are 305.4 to 346.2 ps
 and 40.8 ps.
 
+A BUFx16f beside the ``clk`` pin drives the 70 um of wire to the tree's
+root, which took about 30 ps off every arrival (run ``cts-3``: 268.4 to
+305.3 ps). In shift mode the tester drives both clocks in phase, so the
+functional paths from ``reg_clk`` flops into ``clk`` flops are timed for
+hold, and with ``reg_clk`` about 170 ps earlier they missed by up to
+143.4 ps (run ``signoff-0``). Buffers in front of the ``reg_clk`` root
+therefore bring its mean arrival to the nearest it can be to that of
+``clk`` (seven BUFx4, 269.6 to 272.4 ps in run ``cts-5``). In functional
+mode these paths are asynchronous crossings, so the added latency costs
+nothing there.
+
 11. Floorplan
 =============
 

@@ -56,6 +56,11 @@ place-6        a49ec24      placement repair     +14.7     0.0         +1.9     
 cts-4          place-6      clock tree, repair   +6.1      0.0         +4.9      --        --     8,431       clk 266.3 to 300.0 ps, skew 33.7 ps
 grt-4          cts-4        global route         +4.9      0.0         +4.8      0         --     8,455       after repair, -80.0 ps before
 drt-6          grt-4        detailed route       --        --          --        --        --     --          no pin warning; 12,833 after iter. 0, stopped (route-1.rst)
+ci-5           8747c95      clean-checkout CI    --        --          --        --        --     --          FAIL: floorplan check on the lowered north row and scan_out buffer
+place-7        8747c95      placement repair     +14.3     0.0         +6.6      --        --     8,045       272 input and 168 output buffers; 51,542 cells, SLVT 11.4%
+cts-5          b6d2a44      clock tree, repair   +5.2      0.0         +4.9      --        --     8,478       reg_clk 269.6 to 272.4 ps behind 7 delay buffers
+grt-5          cts-5        global route         -26.9     -2,479.0    +5.0      0         --     8,500       after repair; shift hold reg_clk to clk +14.2 (SS), -10.2 (FF)
+ci-6           b6d2a44      clean-checkout CI    +14.3     0.0         +6.6      --        --     --          .ci/run passes in 20 minutes; start 52.71%, scan enable 4,318 ps
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

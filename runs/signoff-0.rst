@@ -117,7 +117,13 @@ of standard cells.
 ===================
 
 The fixes listed below are in the flow after this run. None of them has yet
-been through detailed routing and a whole run.
+been through detailed routing and a whole run. Through global route (runs
+``place-7`` to ``grt-5``), 272 input and 168 output buffers were placed, and
+the project's own shift-mode timing of the paths between the two clocks
+gives +14.2 ps of hold at SS and -10.2 ps at FF (18 endpoints), against
+-143.4 ps before. Setup at global route fell to -26.9 ps (TNS -2,479 ps) on
+an internal path from ``u_bank0.stage2_bypass_q`` to the completion queue,
+ahead of detailed routing and the ECO stage.
 
 =================  ====================================================================  ============
 Miss               Change                                                                Commit

@@ -53,8 +53,8 @@ its run in `runs/runs.rst`.
 | reg_clk insertion / skew at SS          | <= 350 / 80 ps    | 84.3 to 87.6 / 3.3 ps                      | clock-0     |
 | SLVT share of cells                     | <= 32%            | 10.96%                                     | clock-0     |
 | Synthesized cells (size check)          | <= 156,000        | 52,334                                     | synth-4     |
-| Starting utilization                    | 53%               | 52.7% (die 148.284 x 98.820 um, 14,653 um2) | ci-5       |
-| Scan enable through a column of four    | <= 6,500 ps       | 4,149 ps (placed)                          | ci-2        |
+| Starting utilization                    | 53%               | 52.71% (die 148.284 x 98.820 um, 14,653 um2) | ci-6      |
+| Scan enable through a column of four    | <= 6,500 ps       | 4,318.1 ps (placed, with port buffers)     | ci-6        |
 | Scan shift, one instance and four       | 0 mismatches      | 0 (placed netlist of `place-3`)            | scan-1      |
 
 Figures in bold miss their limits. The scan shift simulation has not run on
