@@ -42,7 +42,7 @@ early: $(PLACE_DB)
 # ----------------------------------------------------------------------------
 # The project's own checks then read the final database and its SPEF
 FINAL_CHECKS = CLOCK_CHECK_DB=$(FINAL_DB) SLVT_CHECK_DB=$(FINAL_DB) \
-               SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) \
+               SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) HOLD_CHECK_DB=$(FINAL_DB) \
                CHECK_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef
 
 signoff: final

@@ -69,8 +69,9 @@ The findings of the first review are listed below.
        (run ``scan-1``); in shift mode on the extracted layout (run
        ``signoff-0``) hold misses on 235 endpoints at SS (-143.4 ps), and
        the paths reported run from ``reg_clk`` flops into ``clk`` flops
-       (234 such endpoints in the project's own timing of that database);
-       the flow now delays ``reg_clk`` to ``clk``, not yet measured
+       (234 such endpoints in ``scripts/shift_hold_crossings.tcl`` on that
+       database); the flow now delays ``reg_clk`` to ``clk``, which leaves
+       -10.2 ps at FF on 18 endpoints at global route (``grt-5``)
    * - DR-4
      - A counter read of 1234 has been served and its acknowledge is in the
        ``reg_clk`` synchronizer when ``rst_n`` falls. The ``clk`` side clears,

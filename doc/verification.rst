@@ -186,24 +186,26 @@ The project's own scripts cover the targets that the sign-off does not
 measure. Each prints its figures and a count of passed and failed checks, and
 each was seen to fail on a bad input. They are listed below.
 
-==================================  ===============================================  =============================================
-Script                              Target                                           Last result
-==================================  ===============================================  =============================================
-``scripts/check_floorplan.tcl``     outline, keep-out, pin edges and pairs, macro    passes on a clean checkout's placed database
-                                    orientations, layers, scan chain make-up
-``scripts/start_utilization.tcl``   starting utilization 53%, keep-out place         52.83% on run ``place-3``
-``scripts/slvt_share.tcl``          SLVT at most 32% of cells                        10.88% on run ``place-3``
-``scripts/clock_tree_report.tcl``   insertion at most 350 ps, skew at most 80 ps     missed on ``cts-1`` (skew 151.3 ps)
-                                    at SS over every sink, SRAM clock pins
-                                    included
-``scripts/scan_enable_column.tcl``  scan enable through a column of four within      fails on ``place-3`` (9,127 ps at the top
-                                    the 10 ns shift period and 3.5 ns budgets        output), passes on a clean checkout's placed
-                                                                                     database (4,151 ps)
-``scripts/scan_shift_sim.sh``       shift through the whole chain, one instance      passes on the ``place-3`` netlist (5,956 flops,
-                                    and a column of four                             two latches; a column of four, 23,824 bits,
-                                                                                     0 mismatches, run ``scan-1``); fails on a
-                                                                                     netlist with a cut scan input
-==================================  ===============================================  =============================================
+======================================  ===============================================  =============================================
+Script                                  Target                                           Last result
+======================================  ===============================================  =============================================
+``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on a clean checkout's placed database
+                                        orientations, layers, scan chain make-up
+``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.71% on a clean checkout (``ci-6``)
+``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        10.96% on the ``signoff-0`` database
+``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     missed on ``cts-1`` (skew 151.3 ps), met on
+                                        at SS over every sink, SRAM clock pins           the ``signoff-0`` database (``clock-0``:
+                                        included                                         286.8 ps, 35.6 ps)
+``scripts/scan_enable_column.tcl``      scan enable through a column of four within      fails on ``place-3`` (9,127 ps at the top
+                                        the 10 ns shift period and 3.5 ns budgets        output), passes on a clean checkout's placed
+                                                                                         database (4,318.1 ps, ``ci-6``)
+``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        fails on the ``signoff-0`` database (-143.4 ps
+                                        ``clk`` and ``reg_clk`` at SS and FF             at SS) and on ``grt-5`` (-10.2 ps at FF)
+``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      passes on the ``place-3`` netlist (5,956 flops,
+                                        and a column of four                             two latches; a column of four, 23,824 bits,
+                                                                                         0 mismatches, run ``scan-1``); fails on a
+                                                                                         netlist with a cut scan input
+======================================  ===============================================  =============================================
 
 6. Not Yet Run
 ==============

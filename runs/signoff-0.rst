@@ -101,8 +101,9 @@ of standard cells.
   drop is at the SRAMs, whose 1.7 mA each the analysis draws through one M4
   supply strip, and that strip's stack from M9 had two cuts a level.
 - **slack, shift**: the reported misses are paths from ``reg_clk`` flops
-  into ``clk`` flops, and OpenSTA on the same database with the flow's SPEF
-  finds 234 such endpoints at SS against the tool's 235. The tester drives both clocks in phase in shift mode, and the
+  into ``clk`` flops. The project's ``scripts/shift_hold_crossings.tcl`` on
+  the same database, with the flow's SPEF, gives -143.4 ps at SS (234
+  endpoints) and -101.8 ps at FF (236), the same worst figures as the tool. The tester drives both clocks in phase in shift mode, and the
   ``clk`` tree is about 170 ps longer. In functional mode these paths are
   asynchronous crossings with no hold check.
 - **slack, func FF**: three probe inputs miss hold by up to 1.3 ps, since no
@@ -119,9 +120,10 @@ of standard cells.
 The fixes listed below are in the flow after this run. None of them has yet
 been through detailed routing and a whole run. Through global route (runs
 ``place-7`` to ``grt-5``), 272 input and 168 output buffers were placed, and
-the project's own shift-mode timing of the paths between the two clocks
-gives +14.2 ps of hold at SS and -10.2 ps at FF (18 endpoints), against
--143.4 ps before. Setup at global route fell to -26.9 ps (TNS -2,479 ps) on
+``scripts/shift_hold_crossings.tcl`` with global-route parasitics gives
++14.2 ps of hold at SS and -10.2 ps at FF (18 endpoints) from ``reg_clk``
+into ``clk``, and +28.0 and +19.0 ps the other way, against -143.4 ps
+before. That check fails on both databases. Setup at global route fell to -26.9 ps (TNS -2,479 ps) on
 an internal path from ``u_bank0.stage2_bypass_q`` to the completion queue,
 ahead of detailed routing and the ECO stage.
 

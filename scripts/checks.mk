@@ -13,11 +13,12 @@ FLOORPLAN_CHECK_DB ?= $(CHECKS_BUILD)/2_1_floorplan.odb
 SYNTH_CHECK_DB     ?= $(CHECKS_BUILD)/orfs/results/asap7/aniso_accumulator/base/1_synth.odb
 SCAN_CHECK_DB      ?= $(CHECKS_BUILD)/3_3_placed.odb
 ENABLE_CHECK_DB    ?= $(CHECKS_BUILD)/3_3_placed.odb
+HOLD_CHECK_DB      ?= $(CHECKS_BUILD)/5_1_global_route.odb
 
 # Extracted parasitics of a routed database, if one is checked
 CHECK_SPEF         ?=
 
-.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable
+.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable check-shift-hold
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -38,11 +39,14 @@ check-scan:
 check-scan-enable:
 	CHECK_DB=$(ENABLE_CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/scan_enable_column.tcl
 
+check-shift-hold:
+	CHECK_DB=$(HOLD_CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/shift_hold_crossings.tcl
+
 # Every check runs, and the target fails if any of them failed
 own-checks:
 	@failed=0; \
-	for check in check-clock check-slvt check-utilization check-scan-enable check-scan; do \
+	for check in check-clock check-slvt check-utilization check-scan-enable check-shift-hold check-scan; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own-checks: $$failed of 5 failed"; \
+	echo "own-checks: $$failed of 6 failed"; \
 	test $$failed -eq 0
