@@ -21,10 +21,12 @@ detailed routing was stopped after two iterations.
 The design is **not signed off**. The whole `signoff` run has been made once,
 as run `signoff-0` on a database whose detailed routing had stopped after two
 iterations, and its verdict was SIGNOFF FAIL: routing, DRC, LVS, IR drop,
-hold slack and port buffers failed, and every other check passed
-(`runs/signoff-0.rst`). The flow now carries a fix for each of those misses,
-but no database of the current flow has finished detailed routing, so none
-of the fixes has been measured on a routed design. The RTL is frozen at
+hold slack and port buffers failed, the record check found no row of its
+own, and every other check passed or did not apply (`runs/signoff-0.rst`).
+The flow now carries a fix for each of those misses. Through global route
+the shift-mode hold miss shrinks from -143.4 ps to -10.2 ps at FF (run
+`grt-5`), and no database of the current flow has finished detailed routing,
+so none of the fixes has been measured by `signoff` on a routed design. The RTL is frozen at
 commit `17f740d`, with the outline fixed at 148.284 x 98.820 um. Every known
 miss is listed in `signoff/pending`.
 
