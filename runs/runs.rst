@@ -61,6 +61,7 @@ place-7        8747c95      placement repair     +14.3     0.0         +6.6     
 cts-5          b6d2a44      clock tree, repair   +5.2      0.0         +4.9      --        --     8,478       reg_clk 269.6 to 272.4 ps behind 7 delay buffers
 grt-5          cts-5        global route         -26.9     -2,479.0    +5.0      0         --     8,500       after repair; shift hold reg_clk to clk +14.2 (SS), -10.2 (FF)
 ci-6           b6d2a44      clean-checkout CI    +14.3     0.0         +6.6      --        --     --          .ci/run passes in 20 minutes; start 52.71%, scan enable 4,318 ps
+ci-7           8269e02      clean-checkout CI    +14.3     0.0         +6.6      --        --     --          .ci/run passes in 16 minutes, eight sign-off cores
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
