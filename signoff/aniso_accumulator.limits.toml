@@ -106,3 +106,8 @@ min = 1000
 [[goal]]
 figure = "bench_last_probe_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: die 148.284 x 98.820 um (1.5:1, 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 14654
