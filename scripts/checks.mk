@@ -18,7 +18,7 @@ HOLD_CHECK_DB      ?= $(CHECKS_BUILD)/5_1_global_route.odb
 # Extracted parasitics of a routed database, if one is checked
 CHECK_SPEF         ?=
 
-.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable check-shift-hold
+.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable check-shift-hold check-xstate
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -42,11 +42,14 @@ check-scan-enable:
 check-shift-hold:
 	CHECK_DB=$(HOLD_CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECKS_OPENROAD) $(CHECKS_DIR)/shift_hold_crossings.tcl
 
+check-xstate:
+	$(CHECKS_DIR)/x_check.sh
+
 # Every check runs, and the target fails if any of them failed
 own-checks:
 	@failed=0; \
-	for check in check-clock check-slvt check-utilization check-scan-enable check-shift-hold check-scan; do \
+	for check in check-clock check-slvt check-utilization check-scan-enable check-shift-hold check-xstate check-scan; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own-checks: $$failed of 6 failed"; \
+	echo "own-checks: $$failed of 7 failed"; \
 	test $$failed -eq 0

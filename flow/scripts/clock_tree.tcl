@@ -410,8 +410,9 @@ puts [format "cts: %d delay buffers on reg_clk, mean arrival %.1f ps against clk
 # Propagated clocks and hold repair
 # ----------------------------------------------------------------------------
 # The SDC was read again once the tree existed, so port delays count from
-# the mean clock arrival.
-repair_timing -setup -setup_margin 5
+# the mean clock arrival. Setup keeps a margin for the global route's
+# parasitics, as in placement.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 5_1_global_route
+open_stage 5_1_shift_hold
+set ::clock_tree_built 1
+
+# Setup and hold in functional mode after the shift-mode hold buffers
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing detail_route_before
 
 # M5 tracks off the SRAM pins
 # The floorplan offsets the M5 tracks so that none crosses an SRAM pin

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 6_1_eco
+open_stage 6_1_eco_shift
 
 # Fillers only: decaps added after routing can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

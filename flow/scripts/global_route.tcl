@@ -19,10 +19,14 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 
-# Overflow stops the stage, since detailed routing would not converge
+# Overflow stops the stage, since detailed routing would not converge.
+# Without the layer assignment by resistance, the long nets of the bank
+# bypass selects went to M2 and M3, and setup fell by 83 ps from the tree.
 global_route \
   -congestion_iterations 100 \
   -congestion_report_file [stage_report global_route.congestion.rpt] \
+  -resistance_aware \
+  -critical_nets_percentage 10 \
   -verbose
 
 # ----------------------------------------------------------------------------
@@ -39,7 +43,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

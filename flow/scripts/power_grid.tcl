@@ -32,8 +32,10 @@ set m9_offset [expr {fmod($macro_row_start + 1.500 - $core_x0, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# The straps run to the die edge, so that they join the next instance's in
+# an abutted column.
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.400 -pitch $m9_pitch \
-  -offset $m9_offset -starts_with POWER
+  -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 

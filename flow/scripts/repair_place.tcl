@@ -32,9 +32,11 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup repair, slow and fast corners loaded
 # ----------------------------------------------------------------------------
-# Hold waits for the clock tree, since the clocks are ideal here
+# Hold waits for the clock tree, since the clocks are ideal here. The
+# placement estimate came out 80 to 90 ps more optimistic than the global
+# route on the worst paths, so setup is repaired with 40 ps of margin.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -154,3 +154,64 @@ proc save_layout_image {name} {
     -display_option {Nets/Ground false} \
     $::build_dir/$name.png
 }
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# Extraction of the routed wires, one SPEF read into each corner
+proc extract_routed {name} {
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef [stage_report $name.spef]
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
+# Master and location of every cell, taken before an ECO's repairs
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Only the nets whose pins changed are routed again. The router reads the
+# guides of the incremental global route, which must have been started
+# before the repairs.
+proc route_changed_nets {before name} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $before $cell]
+        && [dict get $before $cell] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$name: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_thread_count 8
+  detailed_route \
+    -output_drc [stage_report $name.drc.rpt] \
+    -droute_end_iter 64 \
+    -verbose 1
+  set_thread_count 4
+}
+

@@ -1,0 +1,135 @@
+# ============================================================================
+# setup_corner.tcl: one corner's libraries, database, constraints, parasitics
+# ============================================================================
+
+set views_scripts [file dirname [file normalize [info script]]]
+set repo_dir      [file dirname [file dirname [file dirname $views_scripts]]]
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set corner        $::env(VIEWS_CORNER)
+set views_dir     $::env(VIEWS_OUT)
+set work_dir      $views_dir/work
+file mkdir $work_dir
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries of one corner
+# ----------------------------------------------------------------------------
+# The flow's list (flow/scripts/setup.tcl), read for this corner alone. With
+# several corners loaded, write_timing_model gives the fast view the slow
+# clock-to-output.
+suppress_message STA 1212
+suppress_message STA 1140
+set corner_tags {ss SS tt TT ff FF}
+if {![dict exists $corner_tags $corner]} {
+  error "unknown corner $corner, expected one of [dict keys $corner_tags]"
+}
+set tag [dict get $corner_tags $corner]
+define_corners $corner
+foreach vt {L SL} {
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+}
+# The SRAM has one typical view, read at every corner and derated below
+read_liberty $platform_dir/lib/NLDM/fakeregfile_32x46.lib
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+set database $::env(VIEWS_DB)
+if {![file exists $database]} {
+  error "no database at $database"
+}
+read_db $database
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Functional constraints without clock drivers
+# ----------------------------------------------------------------------------
+# write_timing_model counts a clock port's driving cell into every arc, so the
+# clock ports are left undriven and the chip's own tree drives them. Data
+# inputs keep the buffer of the SDC for their slew.
+set sdc_source $repo_dir/constraints/aniso_accumulator.func.sdc
+set file [open $sdc_source]
+set text [read $file]
+close $file
+set edits [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $text {\1[all_inputs -no_clocks]} text]
+if {$edits == 0} {
+  error "no set_driving_cell on \[all_inputs\] in $sdc_source"
+}
+set model_sdc $work_dir/aniso_accumulator.model.sdc
+set file [open $model_sdc w]
+puts -nonewline $file $text
+close $file
+
+# Read before the clocks are propagated, so the port budgets count from the
+# clock edge and carry no reference pin, which OpenSTA can't replace. Port
+# delays do not enter the model.
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+set check_sdc $work_dir/aniso_accumulator.model_${corner}.written.sdc
+write_sdc -no_timestamp $check_sdc
+set file [open $check_sdc]
+set written [read $file]
+close $file
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[regexp "set_driving_cell \[^\n\]*get_ports \\{[string map {[ \\[ ] \\]} $name]\\}" $written]} {
+      error "clock port $name still has a driving cell"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Derates of the flow
+# ----------------------------------------------------------------------------
+# 5% on every cell and net and 10% on the SRAM, as in read_constraints
+set early_derate      0.95
+set late_derate       1.05
+set sram_early_derate 0.90
+set sram_late_derate  1.10
+
+proc apply_derates {early late sram_early sram_late} {
+  set_timing_derate -early $early -cell_delay
+  set_timing_derate -late  $late  -cell_delay
+  set_timing_derate -early $early -net_delay
+  set_timing_derate -late  $late  -net_delay
+  set sram [get_lib_cells */fakeregfile_32x46]
+  set_timing_derate -early $sram_early -cell_delay $sram
+  set_timing_derate -late  $sram_late  -cell_delay $sram
+}
+apply_derates $early_derate $late_derate $sram_early_derate $sram_late_derate
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# write_timing_model adds each output's load to every point of its delay
+# table, so the outputs are unloaded. Loads set after estimate_parasitics
+# are not seen, so this comes first.
+set_load 0 [all_outputs]
+
+set parasitics $::env(VIEWS_PARASITICS)
+switch $parasitics {
+  spef {
+    set spef $::env(VIEWS_SPEF)
+    if {![file exists $spef]} {
+      error "no SPEF at $spef"
+    }
+    read_spef $spef
+    set parasitics_note "extracted parasitics ([file tail $spef])"
+  }
+  estimate {
+    estimate_parasitics -global_routing -spef_file $work_dir/aniso_accumulator_${corner}.estimate.spef
+    set parasitics_note "global-route estimate, a stand-in for extracted parasitics"
+  }
+  default {
+    error "VIEWS_PARASITICS is spef or estimate, not $parasitics"
+  }
+}
+puts "views: corner $corner, [file tail $database], $parasitics_note"

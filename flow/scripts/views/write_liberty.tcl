@@ -1,0 +1,276 @@
+# ============================================================================
+# write_liberty.tcl: Liberty model of one corner with OCV derates
+# ============================================================================
+
+source [file join [file dirname [info script]] setup_corner.tcl]
+
+# ----------------------------------------------------------------------------
+# Nominal model
+# ----------------------------------------------------------------------------
+# write_timing_model ignores set_timing_derate. Its pins, arcs and tables are
+# kept, and every delay and constraint is replaced below by the derated
+# figure of static timing.
+set nominal $work_dir/aniso_accumulator_${corner}.nominal.lib
+write_timing_model -library_name aniso_accumulator_$corner -cell_name aniso_accumulator $nominal
+
+set file [open $nominal]
+set lines [split [read $file] "\n"]
+close $file
+
+# Each values() line with its pin, arc and group
+set arcs {}
+set pin     ""
+set related ""
+set type    ""
+set group   ""
+set index   {}
+set number 0
+foreach line $lines {
+  set line [string trim $line]
+  if {[regexp {^pin\("([^"]+)"\)} $line -> pin] || [regexp {^timing\(\)} $line]} {
+    set related ""
+    set type    ""
+  } elseif {[regexp {^related_pin\s*:\s*"([^"]+)"} $line -> value]} {
+    set related $value
+  } elseif {[regexp {^timing_type\s*:\s*(\w+)} $line -> value]} {
+    set type $value
+  } elseif {[regexp {^(\w+)\((\w*)\)\s*\{$} $line -> group]} {
+    set index {}
+  } elseif {[regexp {^index_1\("([^"]*)"\)} $line -> values]} {
+    set index [regsub -all {[ ,]+} [string trim $values] " "]
+  } elseif {[regexp {^values\("([^"]*)"\)} $line -> values]} {
+    lappend arcs [list $number $pin $related $type $group $index [regsub -all {[ ,]+} [string trim $values] " "]]
+  }
+  incr number
+}
+
+# Ports by name, so that bus bits need no pattern
+foreach port [get_ports *] {
+  set port_of([get_full_name $port]) $port
+}
+
+# ----------------------------------------------------------------------------
+# Static timing of the ports
+# ----------------------------------------------------------------------------
+proc to_ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc edge_time {clock edge} {
+  return [lindex [[get_clocks $clock] waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+}
+
+# Setup and hold of inputs against one clock: data delay plus the library
+# margin, less the insertion delay to the capturing register, worst over all
+# registers. Keys are {port timing_type data_edge}.
+proc input_constraints {names clock} {
+  set ports [lmap name $names {set ::port_of($name)}]
+  set_input_delay 0 -clock [get_clocks $clock] $ports
+  set found {}
+  foreach name $names {
+    foreach data_edge {rise fall} {
+      set path_ends [find_timing_paths -${data_edge}_from $::port_of($name) -path_delay min_max \
+        -group_path_count 100000 -endpoint_path_count 1]
+      foreach path_end $path_ends {
+        if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne $clock} {
+          continue
+        }
+        set capture [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+        set arrival [to_ps [$path_end data_arrival_time]]
+        set latency [to_ps [$path_end target_clk_delay]]
+        set margin  [to_ps [$path_end margin]]
+        if {[$path_end min_max] eq "max"} {
+          set key [list $name setup_$capture $data_edge]
+          set value [expr {$arrival - $latency + $margin}]
+        } else {
+          set key [list $name hold_$capture $data_edge]
+          set value [expr {$latency - $arrival + $margin}]
+        }
+        if {![dict exists $found $key] || $value > [dict get $found $key]} {
+          dict set found $key $value
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Latest clock-to-output from one clock. Keys are {port launch_edge
+# output_edge}.
+proc clock_to_output {names clock} {
+  set ports [lmap name $names {set ::port_of($name)}]
+  set_output_delay 0 -clock [get_clocks $clock] $ports
+  set found {}
+  foreach name $names {
+    foreach launch {rise fall} {
+      foreach output_edge {rise fall} {
+        set path_ends [find_timing_paths -${launch}_from [get_clocks $clock] \
+          -${output_edge}_to $::port_of($name) -path_delay max -group_path_count 1]
+        foreach path_end $path_ends {
+          set value [to_ps [expr {[$path_end data_arrival_time] - [edge_time $clock $launch]}]]
+          dict set found [list $name $launch $output_edge] $value
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Earliest and latest arrival at the clock pins of the registers and macros.
+# Keys are {clock min|max edge}.
+proc insertion_delays {clock} {
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          continue
+        }
+        set value [expr {$arrival - [to_ps [edge_time $clock $edge]]}]
+        set key [list $clock $side $edge]
+        if {![dict exists $found $key] || [tcl::mathfunc::$side $value [dict get $found $key]] == $value} {
+          dict set found $key $value
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Ports of each clock, from the arcs of the nominal model
+set input_ports  {}
+set output_ports {}
+foreach arc $arcs {
+  lassign $arc number pin related type
+  if {[string match setup_* $type] || [string match hold_* $type]} {
+    dict lappend input_ports $related $pin
+  } elseif {$type in {rising_edge falling_edge}} {
+    dict lappend output_ports $related $pin
+  }
+}
+
+# Nominal clock-to-output, which the model's tables start from
+apply_derates 1.0 1.0 1.0 1.0
+set nominal_outputs {}
+dict for {clock names} $output_ports {
+  set nominal_outputs [dict merge $nominal_outputs [clock_to_output [lsort -unique $names] $clock]]
+}
+
+apply_derates $early_derate $late_derate $sram_early_derate $sram_late_derate
+set inputs {}
+dict for {clock names} $input_ports {
+  dict set inputs $clock [input_constraints [lsort -unique $names] $clock]
+}
+set outputs {}
+dict for {clock names} $output_ports {
+  set outputs [dict merge $outputs [clock_to_output [lsort -unique $names] $clock]]
+}
+set insertion {}
+foreach clock [all_clocks] {
+  set insertion [dict merge $insertion [insertion_delays [get_name $clock]]]
+}
+
+# ----------------------------------------------------------------------------
+# Derated values
+# ----------------------------------------------------------------------------
+# A table keeps its load slope, derated as the output buffer's late delay,
+# above the derated clock-to-output at no load.
+set replaced 0
+set offsets {}
+foreach arc $arcs {
+  lassign $arc number pin related type group index values
+  set edge [dict get {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall
+    rise_transition - fall_transition -} $group]
+  if {$edge eq "-"} {
+    continue
+  }
+  if {[string match setup_* $type] || [string match hold_* $type]} {
+    set key [list $pin $type $edge]
+    if {![dict exists $inputs $related $key]} {
+      error "no path from $pin for its $type arc ($edge) against $related"
+    }
+    set new [list [dict get $inputs $related $key]]
+  } elseif {$type in {rising_edge falling_edge}} {
+    set key [list $pin [expr {$type eq "rising_edge" ? "rise" : "fall"}] $edge]
+    if {![dict exists $outputs $key] || ![dict exists $nominal_outputs $key]} {
+      error "no path to $pin for its $type arc ($edge) from $related"
+    }
+    set late [dict get $outputs $key]
+    set base [dict get $nominal_outputs $key]
+    set new [lmap value $values {expr {$late + $late_derate * ($value - $base)}}]
+    lappend offsets [expr {[lindex $values 0] - $base}]
+  } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+    set key [list $pin [string range $type 0 2] $edge]
+    if {![dict exists $insertion $key]} {
+      error "no insertion delay for $pin ($type, $edge)"
+    }
+    set new [list [dict get $insertion $key]]
+  } else {
+    error "arc of type '$type' on $pin is not handled"
+  }
+  set text [join [lmap value $new {format %.5f $value}] ","]
+  lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"$text\")"]
+  incr replaced
+}
+
+# ----------------------------------------------------------------------------
+# Liberty file
+# ----------------------------------------------------------------------------
+# The macro's area is its outline
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
+
+# Supply ports become pg_pin groups at the corner's voltage
+set supplies {}
+foreach bterm [$block getBTerms] {
+  switch [$bterm getSigType] {
+    POWER  { dict set supplies [$bterm getName] primary_power }
+    GROUND { dict set supplies [$bterm getName] primary_ground }
+  }
+}
+set voltage ""
+foreach line $lines {
+  regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage
+}
+if {$voltage eq "" || [llength [dict filter $supplies value primary_power]] == 0} {
+  error "no nominal voltage or no power port for the supply pins"
+}
+
+set target $views_dir/aniso_accumulator_${corner}.lib
+set file [open $target w]
+puts $file "/* [file tail $target]: timing model of aniso_accumulator at [string toupper $corner]"
+puts $file "   Generated by flow/scripts/views/write_liberty.tcl; do not edit."
+puts $file "   Source: [file tail $database] with $parasitics_note."
+puts $file "   Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
+puts $file "   (10% on the SRAM) included, clock uncertainty left out. */"
+set skip 0
+foreach line $lines {
+  if {$skip} {
+    set skip [expr {[string trim $line] ne "\}"}]
+    continue
+  }
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $supplies $name]} {
+    set type [dict get $supplies $name]
+    puts $file "${indent}pg_pin(\"$name\") \{"
+    puts $file "${indent}  voltage_name : $name;"
+    puts $file "${indent}  pg_type : $type;"
+    puts $file "${indent}\}"
+    set skip 1
+    continue
+  }
+  if {[regexp {^(\s*)area\s*:} $line -> indent]} {
+    set line "${indent}area : $die_area ;"
+  }
+  puts $file $line
+  if {[regexp {^(\s*)nom_voltage\s*:} $line -> indent]} {
+    dict for {name type} $supplies {
+      puts $file "${indent}voltage_map ($name, [expr {$type eq "primary_power" ? $voltage : "0.0"}]);"
+    }
+  }
+}
+close $file
+puts "views: [file tail $target], $replaced values derated"
+puts [format "views: first table point above the unloaded output, %.2f to %.2f ps" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
