@@ -62,6 +62,17 @@ cts-5          b6d2a44      clock tree, repair   +5.2      0.0         +4.9     
 grt-5          cts-5        global route         -26.9     -2,479.0    +5.0      0         --     8,500       after repair; shift hold reg_clk to clk +14.2 (SS), -10.2 (FF)
 ci-6           b6d2a44      clean-checkout CI    +14.3     0.0         +6.6      --        --     --          .ci/run passes in 20 minutes; start 52.71%, scan enable 4,318 ps
 ci-7           8269e02      clean-checkout CI    +14.3     0.0         +6.6      --        --     --          .ci/run passes in 16 minutes, eight sign-off cores
+path-1         grt-5        path analysis        -26.9     -2,479.0    +5.0      0         --     8,500       bypass select: 246 ps in a slew-buffer chain, ~400 loads (closure-1.rst)
+rp-1           place-7      placement repair     --        --          --        --        --     --          repair_design -buffer_gain: EST-0104, option deprecated
+shold-1        grt-5        shift hold trial     --        --          -35.3     0         --     8,500       shift SDC alone: 41 hold buffers, hold +5.0 (closure-1.rst)
+ir-1           drt-5 grt-5  own IR estimate      --        --          --        --        --     --          PSM: SRAM drop 27.3 to 16.4 mV VDD, 26.5 to 15.5 mV VSS (closure-1.rst)
+grt-6          cts-5        global route         -11.6     -81.5       +5.0      0         --     8,497       trial: layers by resistance; -30.4 before repair
+grt-7          cts-5        global route         -7.1      -49.4       +4.6      0         --     8,499       trial: grt-6 with 10% critical nets, margin 10
+trial-p1       place-7      place to grt         -0.3      -0.3        +5.0      0         --     8,502       trial: placement margin 40 (+41.7 placed), grt-6's routing
+column-0       grt-5        column check         --        --          --        --        --     --          stand-in views: 77 of 77 pins a joint; M9 straps 0 of 47 joined
+place-8        34c5c73      placement repair     +41.7     0.0         +6.6      --        --     8,050       51,573 cells, SLVT 11.6%
+cts-6          place-8      clock tree, repair   +19.4     0.0         +4.9      --        --     8,483       clk 266.3 to 300.0 ps, skew 33.7; reg_clk 269.6 to 272.4 ps
+grt-8          cts-6        global route         +3.8      0.0         +5.0      0         --     8,505       -13.1 before repair; shift stage: hold -32.8 to +4.9 ps
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

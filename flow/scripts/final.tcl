@@ -27,6 +27,16 @@ save_image -resolution 0.25 \
   -display_option {Nets/Ground false} \
   $build_dir/final/aniso_accumulator.png
 
+# Placement only: macros, keep-out and cells, with the wiring hidden
+save_image -resolution 0.2 \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build_dir/final/aniso_accumulator_placement.png
+
 # ----------------------------------------------------------------------------
 # Extraction, one SPEF read into each corner
 # ----------------------------------------------------------------------------
