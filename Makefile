@@ -8,7 +8,9 @@ SIGNOFF_JOBS   ?= 8
 export TMPDIR  ?= /tmp
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
+include scripts/column.mk
 
 .PHONY: ci test unit bench early signoff clean
 
@@ -45,11 +47,16 @@ FINAL_CHECKS = CLOCK_CHECK_DB=$(FINAL_DB) SLVT_CHECK_DB=$(FINAL_DB) \
                SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) HOLD_CHECK_DB=$(FINAL_DB) \
                CHECK_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef
 
+# The views come first, since the run holds the committed ones to them
 signoff: final
+	$(MAKE) --no-print-directory -j2 views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS); \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) || verdict=1; \
+	for check in check-models check-lef check-column; do \
+	  $(MAKE) --no-print-directory $$check || verdict=1; \
+	done; \
 	exit $$verdict
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck
+	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column

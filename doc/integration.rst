@@ -1,117 +1,464 @@
 .. ===========================================================================
-.. integration.rst: notes for placing the block in a cluster
+.. integration.rst: datasheet for placing the block in a cluster
 .. ===========================================================================
 
 =========================================
 aniso_accumulator: Integration Notes
 =========================================
 
-Each shader cluster holds four instances of ``aniso_accumulator`` in one
-column, abutted south edge to north edge. The column connects its register
-chain, scan chain, scan enable and power straps by abutment alone. The ports
-are specified in ``doc/interface.rst`` and the block's own clocking and
-floorplan in ``doc/specification.rst``.
+``aniso_accumulator`` is a flat ASAP7 hard macro with ten 32 x 46 two-port
+SRAMs and about 52,000 standard cells. The chip places it 384 times, four per
+shader cluster in one column, abutted south edge to north edge. The register
+chain, the scan chain and the scan enable pass through the column by
+abutment, and each instance answers to its own 2-bit strap ID. The ports and
+registers are specified in ``doc/interface.rst``, and the block's own
+clocking and floorplan in ``doc/specification.rst``.
 
-1. Column
-=========
+Every figure below names the run that made it (``runs/runs.rst``). Run
+``column-0`` is ``make check-column`` on views written from the database of
+run ``grt-5`` with global-route parasitics, ahead of the views of the final
+database. A figure written as *(figure from run final-1)* will be taken from
+the first final database and is not known yet. Figures in bold miss their
+limits.
 
-The four instances are placed in the same orientation, each directly on top
-of the one below. Every south pin of the register chain and scan chain sits at
-the same x offset as its north partner, so the north pins of one instance meet
-the south pins of the next without routing. A mirrored or rotated instance
-does not connect. The die of the placed run ``place-3`` is 148.284 x
-98.820 um, so a column is 148.284 x 395.280 um. The outline is fixed at RTL
-freeze, and these figures may still change until then.
+1. Abstract and Pins
+====================
 
-Each instance has its own ``strap_id`` pins on the west edge, tied at the
-cluster to a value of its own within the column. Using 0 for the bottom
-instance and 3 for the top one keeps the register address in step with the
-position. ``strap_id`` must not change while either domain is out of reset.
+1.1 Outline
+-----------
 
-2. Register Chain
-=================
+The outline was fixed at RTL freeze. Its figures are listed below.
+
+==============================  ===========================
+Item                            Value
+==============================  ===========================
+LEF class                       ``BLOCK``, origin (0, 0)
+Size                            148.284 x 98.820 um
+Core, inside the die            1.080 um on every side
+Signal layers                   M1 to M7
+Supply layers                   M8 (keep-out only) and M9
+==============================  ===========================
+
+1.2 Pin groups
+--------------
+
+The pin groups of the abstract are listed below. Spans give the lowest and
+highest pin of a group from the die origin, taken from the abstract of run
+``column-0``. Every signal pin is 0.24 um deep from the die edge.
+
+==================================================  =====  ====  ======  ====================  ============
+Group                                               Edge   Pins  Layers  Span (um)             Of the edge
+==================================================  =====  ====  ======  ====================  ============
+probe ports, descriptor, clocks, resets, strap      west   199   M4, M6  y 4.920 to 93.888     0.05 to 0.95
+texel, credit                                       east   89    M4, M6  y 29.640 to 69.144    0.30 to 0.70
+``chain_in_*``, ``scan_in``, ``scan_enable_in``     south  77    M5, M7  x 106.764 to 145.308  0.72 to 0.98
+``chain_out_*``, ``scan_out``, ``scan_enable_out``  north  77    M5, M7  x 106.764 to 145.308  0.72 to 0.98
+``VDD``, ``VSS``                                    M9     47    M9      section 6.1
+==================================================  =====  ====  ======  ====================  ============
+
+On the west edge, probe port 0 lies lowest and probe port 1 highest. The
+quiet pins lie near the middle, listed below.
+
+=================  =====  ==========
+Pin                Layer  y (um)
+=================  =====  ==========
+``rst_n``          M6     47.808
+``strap_id[0]``    M4     48.264
+``strap_id[1]``    M6     48.704
+``reg_rst_n``      M4     49.176
+``clk``            M6     49.408
+``reg_clk``        M6     49.600
+=================  =====  ==========
+
+Each south pin and its north partner lie on the same layer at the same x, so
+the north pins of one instance meet the south pins of the next. The south
+and north pins alternate between M5 (24 nm wide) and M7 (32 nm wide).
+
+2. Column and Strap IDs
+=======================
+
+2.1 Placement
+-------------
+
+The four instances of a cluster are placed in orientation R0 (``N``), each
+directly on top of the one below, which makes a column of 148.284 x
+395.280 um. A mirrored or rotated instance does not connect. The strap IDs
+are tied at the cluster as listed below.
+
+=========  ============  ============  ==========================
+Instance   Position      ``strap_id``  ``chain_in_addr[7:6]``
+=========  ============  ============  ==========================
+first      bottom        0             0
+second                   1             1
+third                    2             2
+fourth     top           3             3
+=========  ============  ============  ==========================
+
+``strap_id`` must not change while either domain is out of reset.
+
+2.2 Abutment
+------------
+
+``make check-column`` places the four instances from the LEF abstract alone
+and joins them by ``scripts/column/aniso_column.v``. At each joint it
+requires every net of that netlist between the two instances to meet pin to
+pin (the same layer and x span, touching at the edge), no other shape of
+either instance to touch across the edge, and every M9 strap to line up with
+and reach the strap of its net in the next instance. The results are listed
+below.
+
+==============================  ====================  ====================  ====================  ==========
+Item                            Joint 0 to 1          Joint 1 to 2          Joint 2 to 3          Run
+==============================  ====================  ====================  ====================  ==========
+chain and scan pins matched     77 of 77              77 of 77              77 of 77              column-0
+other shapes touching           0                     0                     0                     column-0
+M9 straps aligned               47 of 47              47 of 47              47 of 47              column-0
+M9 straps joined                **0 of 47**           **0 of 47**           **0 of 47**           column-0
+==============================  ====================  ====================  ====================  ==========
+
+The M9 straps stop at the core edge, 1.071 um (``VDD``) and 1.040 um
+(``VSS``) inside the die at both ends, so abutted straps of one net are
+2.142 um and 2.080 um apart. They line up, but they do not join by abutment,
+and the check fails on this item. Section 6 gives the effect on the supply.
+
+2.3 Register chain
+------------------
 
 The register master connects to the bottom instance only. It drives
 ``chain_in_req``, ``chain_in_write``, ``chain_in_addr`` and ``chain_in_wdata``
 of that instance, whose ``chain_in_ack`` and ``chain_in_rdata`` are tied low.
-The master reads ``chain_out_ack`` and ``chain_out_rdata`` at the top instance, whose
-other ``chain_out_*`` outputs are left unconnected. Address bits [7:6] select
-the instance by its strap.
+The master reads ``chain_out_ack`` and ``chain_out_rdata`` at the top
+instance, whose other ``chain_out_*`` outputs are left unconnected. Address
+bits [7:6] select the instance by its strap.
 
 Every instance registers the chain once per ``reg_clk`` cycle, so a request
 takes one cycle per instance to climb the column and an acknowledge passes the
-instances above its own at the same rate. The handshake is four-phase
-(``doc/interface.rst``, section 5.2), which absorbs these cycles. The master
-must hold ``write``, ``addr`` and ``wdata`` until it drops ``req``.
+instances above its own at the same rate. The four-phase handshake
+(``doc/interface.rst``, section 5.2) absorbs these cycles. The master must
+hold ``write``, ``addr`` and ``wdata`` until it drops ``req``.
 
-Each chain port is constrained at 6.5 ns of external delay. The master's
-path into the bottom instance therefore has 6.5 ns from its ``reg_clk`` edge,
-and its path from the top instance has 6.5 ns to its capturing edge.
+2.4 Scan
+--------
 
-3. Scan
-=======
+The four scan chains join by abutment into one chain from ``scan_in`` of the
+bottom instance to ``scan_out`` of the top one. ``scan_out`` comes from a
+lockup latch on ``reg_clk`` and changes after the falling edge, so the next
+instance, and the chip at the top, captures it on the next rising edge. The
+chain inverts at each scan flop, so patterns are generated from the netlist.
 
-Each instance has one scan chain. In a column the four chains join by
-abutment into one chain from ``scan_in`` of the bottom instance to
-``scan_out`` of the top one. ``scan_out`` comes from a lockup latch on
-``reg_clk`` and changes after the falling edge, so the chip captures it on the
-next rising edge. In shift mode both clocks of every instance run at 10 ns in
-phase from the tester. The chain inverts at each scan flop, so patterns are
-generated from the netlist.
+``scan_enable_in`` enters the bottom instance and passes through buffers in
+each instance to ``scan_enable_out``. Driven within its 3.5 ns budget after a
+``clk`` edge, it reaches the scan flops of all four instances before the
+next edge (section 7). In functional mode it is held at 0.
 
-``scan_enable_in`` enters the bottom instance and passes combinationally
-through each instance to ``scan_enable_out``, taking at most 2.97 ns inside
-each by its port constraints. Through four instances this is up to about
-12 ns, so the enable must be raised at least two shift periods before the
-first shift edge. In functional mode it is held at 0.
+3. Clocks
+=========
 
-4. Clocks and Resets
-====================
+3.1 Insertion
+-------------
 
-``clk`` and ``reg_clk`` enter each instance on its west edge. Inside each
-instance the ``clk`` tree has an insertion delay of at most 350 ps and a skew
-of at most 80 ps at the slow corner, over every sink including the twenty SRAM
-clock pins. The cluster tree balances all instances on that one insertion
-figure. The ``reg_clk`` tree is held to the same figures. No clock tree has
-been built yet, so neither figure has been measured.
+``clk`` and ``reg_clk`` enter on the west edge, near its middle. Inside each
+instance the ``clk`` tree reaches every flop, clock gate and SRAM clock pin
+with an insertion delay of at most 350 ps and a skew of at most 80 ps at SS,
+and the ``reg_clk`` tree is held to the same figures. Every port budget
+counts from the mean clock arrival at the port registers, so the cluster tree
+must deliver each clock to each instance's pin that insertion ahead of its
+own registers. All instances are equal, so one figure per clock and corner
+balances the whole cluster.
 
-``rst_n`` and ``reg_rst_n`` are synchronized inside each instance and may be
-driven asynchronously. Port budgets count from the mean clock arrival at the
-port registers.
+The Liberty views carry the insertion as the minimum and maximum clock tree
+paths of each clock pin. Their figures are listed below, with the 5% derates.
 
-5. Power
-========
+======  =========================  =========================  ==========
+Corner  ``clk`` (ps)               ``reg_clk`` (ps)           Run
+======  =========================  =========================  ==========
+SS      225.6 to 275.2             242.2 to 254.4             column-0
+TT      171.2 to 205.5             178.7 to 187.7             column-0
+FF      140.6 to 168.9             141.6 to 149.2             column-0
+SS      (figure from run final-1)  (figure from run final-1)  final-1
+TT      (figure from run final-1)  (figure from run final-1)  final-1
+FF      (figure from run final-1)  (figure from run final-1)  final-1
+======  =========================  =========================  ==========
 
-The supply pins are the block's vertical M9 straps. They repeat at the same x
-offsets in every instance, so the straps of a column line up across the
-abutted edges. M8 runs only over the keep-out, inside each instance, because
-an M8 strap across the rows would block the M9 to M2 via stacks. The static
-IR-drop target of 3% per rail is the block's own drop from its M9 pins to its
-cells at the slow corner. The chip's drop to those pins adds to it and must
-fit in the chip's own share of the supply budget.
+The figures of ``column-0`` rest on global-route parasitics and will move
+with detailed routing. The cluster tree must be balanced on the figures of
+the final views.
 
-6. Keep-out
+3.2 Phase in shift mode
+-----------------------
+
+In functional mode the two clocks are asynchronous and have no phase
+requirement. In shift mode both run at 10 ns from the tester, and their
+rising edges must reach the ``clk`` and ``reg_clk`` pins of every instance
+at the same time. Inside, ``reg_clk`` is delayed at its root to the mean
+arrival of ``clk`` (7 delay buffers, 270.8 ps against 282.5 ps at SS, run
+``cts-5``), and the paths between the two domains are timed for hold with
+both edges at the pins together. A phase error between the pins comes off
+that hold slack, as listed below.
+
+========================================  ====================  ====================  ==========
+Limit on the phase error at the pins      SS                    FF                    Run
+========================================  ====================  ====================  ==========
+``reg_clk`` ahead of ``clk``              14.2 ps               **-10.2 ps**          grt-5
+``clk`` ahead of ``reg_clk``              28.0 ps               19.0 ps               grt-5
+``reg_clk`` ahead of ``clk``              (figure from run      (figure from run      final-1
+                                          final-1)              final-1)
+``clk`` ahead of ``reg_clk``              (figure from run      (figure from run      final-1
+                                          final-1)              final-1)
+========================================  ====================  ====================  ==========
+
+The negative figure means that at FF the block misses hold on these paths
+at global route even with both clocks exactly in phase.
+
+4. Resets and Start-up
+======================
+
+4.1 Reset sequence
+------------------
+
+``rst_n`` resets the compute domain and ``reg_rst_n`` the register domain.
+Both are asynchronous at the pins and pass two-stage synchronizers inside, so
+each may be driven from any clock. Their timing is listed below.
+
+==================================  ====================================================
+Rule                                Value
+==================================  ====================================================
+clocks during reset                 both running, since every other register resets
+                                    synchronously
+``rst_n`` low                       at least 4 ``clk`` cycles
+``reg_rst_n`` low                   at least 4 ``reg_clk`` cycles, with ``clk`` running,
+                                    because it is also synchronized into ``clk``
+domain in reset                     from 2 edges after its pin falls until 2 edges
+                                    after it rises
+first transfer                      in the first cycle after the domain leaves reset
+==================================  ====================================================
+
+No port transfers in any cycle of reset. At start-up, ``strap_id`` is tied,
+both clocks run and ``scan_enable_in`` is 0 before either reset is released.
+The resets may be released in either order. Credits start once software
+sets the enable in ``CONTROL`` through the register chain, from slot 0.
+
+4.2 One domain alone
+--------------------
+
+A compute reset empties every queue and pipeline, frees every slot, clears
+``CONTROL`` and the event counters and sets ``SLOT_LIMIT`` to 64. It leaves
+the register chain and the handshake alone, so an access already served stays
+acknowledged with the data read before the reset, and one not yet served is
+served once after the reset ends.
+
+A register reset holds every ``chain_out_*`` output at zero during the reset
+and in the first ``reg_clk`` cycle after it, and returns ``req`` and ``ack``
+to idle. An access in progress is abandoned, and a write already made stays
+written. An instance in register reset breaks the chain for the instances
+above it, so the four ``reg_rst_n`` pins of a column should be driven
+together.
+
+4.3 Software after a compute reset
+----------------------------------
+
+Credits sent before a compute reset are void, and credits restart from
+slot 0. The block cannot tell an old probe or credit from a new one, so
+software sets the enable again only when the address unit has discarded all
+of the earlier credits and every probe of a request in progress has been
+drained from the texture cache or cancelled (``doc/specification.rst``,
+section 8). A late probe for a slot that has been credited and described
+again would be summed into the new request.
+
+In normal operation the address unit sends a descriptor only on a credit
+that it holds, and the descriptor must transfer at the pins no later than the
+first probe of its slot. A probe that transfers first finds its slot
+credited and is dropped as a protocol error.
+
+5. Keep-out
 ===========
 
-Each instance reserves a keep-out of 12 x 12.15 um (45 rows) centred at 60%
-of its width and 45% of its height for the cluster's process and thermal monitor. It holds no
-cells and no M1 to M4 routing, and the LEF abstract leaves it open on M1 to
-M4. The M8 and M9 power straps continue over it. The block may route M5 to M7
-signals across it, and its abstract obstructs M1 to M4 all around it. How the
-monitor's own signals leave the keep-out is therefore not defined by the block
-and must be agreed with the chip team.
+Each instance reserves a keep-out of 12 x 12.15 um (45 rows) for the
+cluster's process and thermal monitor, centred at 60% of the width and 45% of
+the height. It spans x 82.970 to 94.970 um and y 38.475 to 50.625 um (run
+``place-3``). Its layers are listed below.
 
-7. Address Unit
-===============
+============  =========================================================
+Layers        Use over the keep-out
+============  =========================================================
+M1 to M4      open to the monitor, with no cells or wiring of the block
+M5 to M7      signal wiring of the block
+M8            four straps of the block, ``VDD`` and ``VSS`` alternating
+M9            the block's supply straps, which cross it
+============  =========================================================
 
-The address unit sends a descriptor only on a credit that it holds, and the
-descriptor must transfer at the pins no later than the first probe of its
-slot. A probe that transfers first finds its slot credited and is dropped as a
-protocol error.
+The follow-pin rails stop at its edge. The abstract must leave M1 to M4 open
+there and obstructs them all around it, so the monitor's own signals cannot
+leave on M1 to M4. How they leave is not defined by the block and must be
+agreed with the chip team.
 
-A compute reset voids every credit sent before it. After a compute reset the
-enable may be set again only when the address unit has discarded all of those
-credits and every probe of a request in progress has been drained from the
-texture cache or cancelled. The block cannot tell an old probe or credit from
-a new one, and credits restart from slot 0 (``doc/specification.rst``,
-section 8).
+6. Power
+========
+
+6.1 Straps
+----------
+
+The supply pins are vertical M9 straps, 1.600 um wide. They repeat every
+6.080 um, the SRAM width, so that straps of both nets cross every SRAM. The
+strap positions are listed below (left edges from the die origin, abstract
+of run ``column-0``).
+
+=========  =======  ===============================  ====================
+Net        Straps   Left edges (um)                  y (um)
+=========  =======  ===============================  ====================
+``VDD``    24       4.708 + 6.080 k, k = 0 to 23     1.071 to 97.749
+``VSS``    23       7.708 + 6.080 k, k = 0 to 22     1.040 to 97.780
+=========  =======  ===============================  ====================
+
+The straps repeat at the same x in every instance, so they line up through
+the column, but they end inside the die (section 2.2). The chip must
+therefore feed every instance's straps itself, through its own M9 or from
+above, and cannot rely on the column to carry current from one instance to
+the next.
+
+6.2 Grid inside the block
+-------------------------
+
+M1 and M2 carry follow-pin rails along every cell row. Each M9 strap drops a
+stack with one cut a level to the M2 rail of its net at every crossing, and
+stacks with cuts at a 0.114 um pitch to the SRAMs' M4 supply strips. M8
+carries current only over the keep-out, where four straps of 1.6 um join the
+M9 straps through V8 arrays, because an M8 strap across the rows would block
+the stacks from M9 to the rails. The mesh outside the keep-out is the M9
+straps alone.
+
+6.3 Static IR drop
+------------------
+
+The limit is 3% per rail at SS. Sign-off names no supply sources, so it feeds
+each net at every point of its M9 straps and the figure is the block's own
+drop from its M9 pins to its cells. The chip's drop to those pins comes on
+top and must fit in the chip's own share of the supply budget. The figures
+are listed below.
+
+==========================  ===========================  ===========================  ==========
+Figure                      ``VDD``                      ``VSS``                      Run
+==========================  ===========================  ===========================  ==========
+static drop, SS             **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
+static drop, SS             (figure from run final-1)    (figure from run final-1)    final-1
+==========================  ===========================  ===========================  ==========
+
+The drop of ``signoff-0`` lies at the meta SRAM of bank 0, and every standard
+cell stays within 6.0 mV (1%). The flow has since filled each crossing of a
+strap and an SRAM supply strip with cuts, which has not been measured yet.
+Power on the workload at SS is 64.54 mW (run ``signoff-0``).
+
+7. Port Timing
+==============
+
+7.1 Budgets
+-----------
+
+Port budgets are external delays counted from the mean clock arrival at the
+port registers, with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output loaded with
+10 fF. The budgets are listed below.
+
+==========================================  ===========  ==========  ==========  ===========
+Ports                                       Clock        Input       Output      Inside
+==========================================  ===========  ==========  ==========  ===========
+``probe*``                                  ``clk``      500 ps      500 ps      720 ps
+``desc_*``                                  ``clk``      625 ps      625 ps      595 ps
+``texel_*``                                 ``clk``      625 ps      625 ps      595 ps
+``credit_*``                                ``clk``                  680 ps      540 ps
+``chain_*``                                 ``reg_clk``  6.5 ns      6.5 ns      3.47 ns
+``scan_in``, shift mode                     ``clk``      6.5 ns                  3.47 ns
+``scan_out``                                ``reg_clk``              3.5 ns      6.47 ns
+``scan_enable_in`` to ``scan_enable_out``   shift mode   3.5 ns      3.5 ns      2.97 ns
+==========================================  ===========  ==========  ==========  ===========
+
+The specification's register chain budget of 3.5 ns per side is a minimum
+external delay. Two abutted instances share one 10 ns ``reg_clk`` period, so
+each side gets 6.5 ns outside, which leaves 3.5 ns inside and 7 ns for the
+pair. In functional mode ``scan_in`` is an asynchronous input bounded to
+1.25 ns, and ``scan_enable_in`` is held at 0. ``texel_ready`` is used before
+any register, a few gates inside its 625 ps.
+
+7.2 Column timing
+-----------------
+
+``make check-column`` times the column from the Liberty views in OpenSTA,
+one session for each corner and mode. The ends of the column carry the
+budgets above, so they measure each side of an instance, with each view's
+clock tree path taken out so that its registers see the edge at the pin. The
+joints between instances are timed with propagated clocks, whose equal trees
+cancel. The worst slack of each group, over both modes unless a mode is
+named, is listed below.
+
+=========================================  =====  ==========  ==========  ==========  ==========
+Paths                                      Check  SS (ps)     TT (ps)     FF (ps)     Run
+=========================================  =====  ==========  ==========  ==========  ==========
+chain joints, 225 endpoints                setup  +9,370.9    +9,517.4    +9,599.3    column-0
+chain joints                               hold   +417.1      +304.4      +237.1      column-0
+chain input side, bottom instance          setup  +3,248.1    +3,305.5    +3,333.5    column-0
+chain input side                           hold   +131.7      +97.4       +75.2       column-0
+chain output side, top instance            setup  +3,042.7    +3,164.8    +3,228.9    column-0
+chain output side                          hold   +298.6      +211.0      +156.1      column-0
+scan joints, shift                         setup  +4,688.3    +4,782.6    +4,834.9    column-0
+scan joints, shift                         hold   +5,238.2    +5,151.7    +5,103.4    column-0
+scan joints, functional bound              setup  +968.3      +1,062.6    +1,114.9    column-0
+scan input side, shift                     setup  +3,453.5    +3,460.8    +3,463.1    column-0
+scan input side, shift                     hold   +20.0       +7.4        +4.8        column-0
+scan output side                           setup  +1,240.9    +1,305.6    +1,343.9    column-0
+scan output side                           hold   +5,224.8    +5,156.0    +5,117.0    column-0
+scan enable to all four instances, shift   setup  +5,294.4    +5,524.4    +5,652.1    column-0
+scan enable to all four instances, shift   hold   +80.5       +53.0       +45.3       column-0
+``scan_enable_out`` of the top instance    setup  +2,115.4    +2,286.1    +2,382.8    column-0
+``scan_enable_out`` of the top instance    hold   +823.7      +635.8      +535.4      column-0
+=========================================  =====  ==========  ==========  ==========  ==========
+
+The same groups on the final views are *(figure from run final-1)*. The
+worst chain joint, from ``chain_out_rdata[1]`` of one instance to
+``chain_in_rdata[1]`` of the next, uses 599 ps of the 9,970 ps left after
+uncertainty at SS. The hold of ``scan_in`` at the bottom instance is thin at
+FF, so the chip's scan source must hold its data for at least 0 ps after the
+edge, as the budget states.
+
+8. Views and Commands
+=====================
+
+The hand-off views and the commands that build them are listed below. Every
+command runs from a clean checkout with the installed tools, and
+``make final`` rebuilds the database from synthesis when its inputs change.
+
+==============================  ==============================================  =======================
+View                            File                                            Command
+==============================  ==============================================  =======================
+GDS                             ``build/flow/final/aniso_accumulator.gds``      ``make final``
+netlist                         ``build/flow/final/aniso_accumulator.final.v``  ``make final``
+DEF                             ``build/flow/final/aniso_accumulator.def``      ``make final``
+SPEF, extracted                 ``build/flow/final/aniso_accumulator.spef``     ``make final``
+LEF abstract                    ``build/views/aniso_accumulator.lef``           ``make views``
+Liberty at SS, TT and FF        ``build/views/aniso_accumulator_ss.lib``,       ``make views``
+                                ``_tt.lib``, ``_ff.lib``
+SDC by mode                     ``constraints/aniso_accumulator.func.sdc``,     committed
+                                ``constraints/aniso_accumulator.shift.sdc``
+column check                    ``build/column/*.log``, ``aniso_column.def``    ``make check-column``
+==============================  ==============================================  =======================
+
+``make check-column`` reads the views named by ``COLUMN_LEF``,
+``COLUMN_LIB_SS``, ``COLUMN_LIB_TT`` and ``COLUMN_LIB_FF``, by default from
+the folder ``COLUMN_VIEWS`` (``build/views``), and times the corners in
+``COLUMN_CORNERS`` (SS and FF) in the modes of ``COLUMN_MODES`` (``func``
+and ``shift``). A missing view fails the check. It takes a few seconds.
+
+9. Estimates and Open Figures
+=============================
+
+The kit gives the SRAM one typical timing view (218 ps clock to output,
+50 ps setup and hold). Every corner uses it with a 10% derate either way, so
+every path through an SRAM, in the block and in its Liberty views, is an
+estimate. The SRAM power for IR analysis is the specification's 1.2 mW per
+macro and not a measured figure, so the IR drop of section 6.3 is an
+estimate too. The figures of run ``column-0`` rest on global-route
+parasitics of a database whose detailed routing had not been made.
+
+The figures still open are the insertion of each clock at each corner, the
+shift-mode phase limits, the static IR drop and the column timing on the
+final views, all from run ``final-1``. The M9 straps do not yet join across
+the abutted edges (section 2.2).

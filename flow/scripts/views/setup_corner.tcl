@@ -61,7 +61,7 @@ set edits [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $text {\
 if {$edits == 0} {
   error "no set_driving_cell on \[all_inputs\] in $sdc_source"
 }
-set model_sdc $work_dir/aniso_accumulator.model.sdc
+set model_sdc $work_dir/aniso_accumulator.model_${corner}.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $text
 close $file
@@ -90,30 +90,17 @@ foreach clock [all_clocks] {
 # Derates of the flow
 # ----------------------------------------------------------------------------
 # 5% on every cell and net and 10% on the SRAM, as in read_constraints
-set early_derate      0.95
-set late_derate       1.05
-set sram_early_derate 0.90
-set sram_late_derate  1.10
-
-proc apply_derates {early late sram_early sram_late} {
-  set_timing_derate -early $early -cell_delay
-  set_timing_derate -late  $late  -cell_delay
-  set_timing_derate -early $early -net_delay
-  set_timing_derate -late  $late  -net_delay
-  set sram [get_lib_cells */fakeregfile_32x46]
-  set_timing_derate -early $sram_early -cell_delay $sram
-  set_timing_derate -late  $sram_late  -cell_delay $sram
-}
-apply_derates $early_derate $late_derate $sram_early_derate $sram_late_derate
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set sram [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_delay $sram
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# write_timing_model adds each output's load to every point of its delay
-# table, so the outputs are unloaded. Loads set after estimate_parasitics
-# are not seen, so this comes first.
-set_load 0 [all_outputs]
-
 set parasitics $::env(VIEWS_PARASITICS)
 switch $parasitics {
   spef {
@@ -133,3 +120,14 @@ switch $parasitics {
   }
 }
 puts "views: corner $corner, [file tail $database], $parasitics_note"
+
+# Parasitics are reduced with the port loads of the moment and kept, so a
+# new load is seen only once they are read or estimated again
+proc load_outputs {load} {
+  set_load $load [all_outputs]
+  if {$::parasitics eq "estimate"} {
+    estimate_parasitics -global_routing
+  } else {
+    read_spef $::spef
+  }
+}

@@ -156,13 +156,19 @@ foreach net [$block getNets] {
       set item [$shape cget -shape]
       if {[$item isVia]} {
         set via [expr {[$item getTechVia] ne "NULL" ? [$item getTechVia] : [$item getVia]}]
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        lassign [$item getViaXY] x y
+        set boxes [lmap box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+          list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
+        }]
       } else {
-        set layers [list [$item getTechLayer]]
+        set boxes [list [list [$item getTechLayer] {*}[box_of $item]]]
       }
-      foreach layer $layers {
+      foreach box $boxes {
+        set layer [lindex $box 0]
         set top_signal_level [expr {max($top_signal_level, [$layer getRoutingLevel])}]
-        if {$layer in $window_layers && [overlaps [box_of $item] $keepout]} {
+        if {$layer in $window_layers && [overlaps [lrange $box 1 end] $keepout]} {
           incr in_window
         }
       }
@@ -382,7 +388,7 @@ foreach name [lsort -dictionary [dict keys $pins]] {
   }
   foreach layer [lsort -dictionary [dict keys $by_layer]] {
     puts $file "      LAYER $layer ;"
-    foreach box [lsort -integer -index 0 [dict get $by_layer $layer]] {
+    foreach box [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_layer $layer]]] {
       puts $file "        [rect_line $box]"
     }
   }

@@ -5,11 +5,12 @@
 source [file join [file dirname [info script]] setup_corner.tcl]
 
 # ----------------------------------------------------------------------------
-# Nominal model
+# Model from OpenSTA
 # ----------------------------------------------------------------------------
-# write_timing_model ignores set_timing_derate. Its pins, arcs and tables are
-# kept, and every delay and constraint is replaced below by the derated
-# figure of static timing.
+# write_timing_model ignores set_timing_derate, and its output tables leave
+# out the wire from the port's driver to the pin. Its pins, arcs and load
+# points are kept, and every value is replaced below by static timing of the
+# derated layout.
 set nominal $work_dir/aniso_accumulator_${corner}.nominal.lib
 write_timing_model -library_name aniso_accumulator_$corner -cell_name aniso_accumulator $nominal
 
@@ -17,7 +18,7 @@ set file [open $nominal]
 set lines [split [read $file] "\n"]
 close $file
 
-# Each values() line with its pin, arc and group
+# Each values() line with its pin, arc, group and load points
 set arcs {}
 set pin     ""
 set related ""
@@ -39,14 +40,20 @@ foreach line $lines {
   } elseif {[regexp {^index_1\("([^"]*)"\)} $line -> values]} {
     set index [regsub -all {[ ,]+} [string trim $values] " "]
   } elseif {[regexp {^values\("([^"]*)"\)} $line -> values]} {
-    lappend arcs [list $number $pin $related $type $group $index [regsub -all {[ ,]+} [string trim $values] " "]]
+    lappend arcs [list $number $pin $related $type $group $index]
   }
   incr number
 }
 
-# Ports by name, so that bus bits need no pattern
+# Ports by name, so that bus bits need no pattern, and clocks by port
 foreach port [get_ports *] {
   set port_of([get_full_name $port]) $port
+}
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] [get_name $clock]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -95,8 +102,9 @@ proc input_constraints {names clock} {
   return $found
 }
 
-# Latest clock-to-output from one clock. Keys are {port launch_edge
-# output_edge}.
+# Latest and earliest clock-to-output from one clock, and the pin's slews,
+# at the present load. Keys are {port launch_edge output_edge max|min}, and
+# each value is {delay slew}.
 proc clock_to_output {names clock} {
   set ports [lmap name $names {set ::port_of($name)}]
   set_output_delay 0 -clock [get_clocks $clock] $ports
@@ -104,11 +112,14 @@ proc clock_to_output {names clock} {
   foreach name $names {
     foreach launch {rise fall} {
       foreach output_edge {rise fall} {
-        set path_ends [find_timing_paths -${launch}_from [get_clocks $clock] \
-          -${output_edge}_to $::port_of($name) -path_delay max -group_path_count 1]
-        foreach path_end $path_ends {
-          set value [to_ps [expr {[$path_end data_arrival_time] - [edge_time $clock $launch]}]]
-          dict set found [list $name $launch $output_edge] $value
+        foreach side {max min} {
+          set path_ends [find_timing_paths -${launch}_from [get_clocks $clock] \
+            -${output_edge}_to $::port_of($name) -path_delay $side -group_path_count 1]
+          foreach path_end $path_ends {
+            set delay [to_ps [expr {[$path_end data_arrival_time] - [edge_time $clock $launch]}]]
+            set slew [get_property $::port_of($name) slew_${side}_$output_edge]
+            dict set found [list $name $launch $output_edge $side] [list $delay $slew]
+          }
         }
       }
     }
@@ -138,84 +149,93 @@ proc insertion_delays {clock} {
   return $found
 }
 
-# Ports of each clock, from the arcs of the nominal model
+# Ports of each clock and the load points, from the arcs of the model
 set input_ports  {}
 set output_ports {}
+set loads        {}
 foreach arc $arcs {
-  lassign $arc number pin related type
+  lassign $arc number pin related type group index
   if {[string match setup_* $type] || [string match hold_* $type]} {
-    dict lappend input_ports $related $pin
+    dict lappend input_ports [dict get $clock_of $related] $pin
   } elseif {$type in {rising_edge falling_edge}} {
-    dict lappend output_ports $related $pin
+    dict lappend output_ports [dict get $clock_of $related] $pin
+    lappend loads {*}$index
   }
 }
+set loads [lsort -real -unique $loads]
 
-# Nominal clock-to-output, which the model's tables start from
-apply_derates 1.0 1.0 1.0 1.0
-set nominal_outputs {}
-dict for {clock names} $output_ports {
-  set nominal_outputs [dict merge $nominal_outputs [clock_to_output [lsort -unique $names] $clock]]
-}
-
-apply_derates $early_derate $late_derate $sram_early_derate $sram_late_derate
 set inputs {}
 dict for {clock names} $input_ports {
   dict set inputs $clock [input_constraints [lsort -unique $names] $clock]
-}
-set outputs {}
-dict for {clock names} $output_ports {
-  set outputs [dict merge $outputs [clock_to_output [lsort -unique $names] $clock]]
 }
 set insertion {}
 foreach clock [all_clocks] {
   set insertion [dict merge $insertion [insertion_delays [get_name $clock]]]
 }
+set outputs {}
+foreach load $loads {
+  load_outputs $load
+  dict for {clock names} $output_ports {
+    dict set outputs $load [dict merge [expr {[dict exists $outputs $load] ? [dict get $outputs $load] : {}}] \
+      [clock_to_output [lsort -unique $names] $clock]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Derated values
 # ----------------------------------------------------------------------------
-# A table keeps its load slope, derated as the output buffer's late delay,
-# above the derated clock-to-output at no load.
+# A Liberty arc has one delay, so the model takes the latest clock-to-output
+# and an early companion the earliest, for the chip's hold analysis
+# (read_liberty -min). Their other arcs are the same.
+set early_lines $lines
 set replaced 0
-set offsets {}
 foreach arc $arcs {
-  lassign $arc number pin related type group index values
-  set edge [dict get {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall
-    rise_transition - fall_transition -} $group]
-  if {$edge eq "-"} {
-    continue
-  }
+  lassign $arc number pin related type group index
+  set edges {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall
+    rise_transition rise fall_transition fall}
+  set edge [dict get $edges $group]
   if {[string match setup_* $type] || [string match hold_* $type]} {
     set key [list $pin $type $edge]
-    if {![dict exists $inputs $related $key]} {
+    set clock [dict get $clock_of $related]
+    if {![dict exists $inputs $clock $key]} {
       error "no path from $pin for its $type arc ($edge) against $related"
     }
-    set new [list [dict get $inputs $related $key]]
+    set new [list [dict get $inputs $clock $key]]
+    set new_early $new
   } elseif {$type in {rising_edge falling_edge}} {
-    set key [list $pin [expr {$type eq "rising_edge" ? "rise" : "fall"}] $edge]
-    if {![dict exists $outputs $key] || ![dict exists $nominal_outputs $key]} {
-      error "no path to $pin for its $type arc ($edge) from $related"
+    set launch [expr {$type eq "rising_edge" ? "rise" : "fall"}]
+    set field [expr {[string match *transition $group] ? 1 : 0}]
+    set new {}
+    set new_early {}
+    foreach load $index {
+      foreach side {max min} {
+        set key [list $pin $launch $edge $side]
+        if {![dict exists $outputs $load $key]} {
+          error "no path to $pin for its $type arc ($edge, $side) from $related at $load fF"
+        }
+      }
+      lappend new       [lindex [dict get $outputs $load [list $pin $launch $edge max]] $field]
+      lappend new_early [lindex [dict get $outputs $load [list $pin $launch $edge min]] $field]
     }
-    set late [dict get $outputs $key]
-    set base [dict get $nominal_outputs $key]
-    set new [lmap value $values {expr {$late + $late_derate * ($value - $base)}}]
-    lappend offsets [expr {[lindex $values 0] - $base}]
   } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
-    set key [list $pin [string range $type 0 2] $edge]
+    set key [list [dict get $clock_of $pin] [string range $type 0 2] $edge]
     if {![dict exists $insertion $key]} {
       error "no insertion delay for $pin ($type, $edge)"
     }
     set new [list [dict get $insertion $key]]
+    set new_early $new
   } else {
     error "arc of type '$type' on $pin is not handled"
   }
   set text [join [lmap value $new {format %.5f $value}] ","]
   lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"$text\")"]
+  set text [join [lmap value $new_early {format %.5f $value}] ","]
+  lset early_lines $number [regsub {values\("[^"]*"\)} [lindex $early_lines $number] "values(\"$text\")"]
   incr replaced
 }
 
 # ----------------------------------------------------------------------------
-# Liberty file
+# Liberty files
 # ----------------------------------------------------------------------------
 # The macro's area is its outline
 set die [$block getDieArea]
@@ -238,39 +258,45 @@ if {$voltage eq "" || [llength [dict filter $supplies value primary_power]] == 0
   error "no nominal voltage or no power port for the supply pins"
 }
 
-set target $views_dir/aniso_accumulator_${corner}.lib
-set file [open $target w]
-puts $file "/* [file tail $target]: timing model of aniso_accumulator at [string toupper $corner]"
-puts $file "   Generated by flow/scripts/views/write_liberty.tcl; do not edit."
-puts $file "   Source: [file tail $database] with $parasitics_note."
-puts $file "   Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
-puts $file "   (10% on the SRAM) included, clock uncertainty left out. */"
-set skip 0
-foreach line $lines {
-  if {$skip} {
-    set skip [expr {[string trim $line] ne "\}"}]
-    continue
-  }
-  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $supplies $name]} {
-    set type [dict get $supplies $name]
-    puts $file "${indent}pg_pin(\"$name\") \{"
-    puts $file "${indent}  voltage_name : $name;"
-    puts $file "${indent}  pg_type : $type;"
-    puts $file "${indent}\}"
-    set skip 1
-    continue
-  }
-  if {[regexp {^(\s*)area\s*:} $line -> indent]} {
-    set line "${indent}area : $die_area ;"
-  }
-  puts $file $line
-  if {[regexp {^(\s*)nom_voltage\s*:} $line -> indent]} {
-    dict for {name type} $supplies {
-      puts $file "${indent}voltage_map ($name, [expr {$type eq "primary_power" ? $voltage : "0.0"}]);"
+proc write_model {target lines library note} {
+  set file [open $target w]
+  puts $file "/* [file tail $target]: timing model of aniso_accumulator at [string toupper $::corner]"
+  puts $file "   Generated by flow/scripts/views/write_liberty.tcl; do not edit."
+  puts $file "   Source: [file tail $::database] with $::parasitics_note."
+  puts $file "   Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
+  puts $file "   (10% on the SRAM) included, clock uncertainty left out."
+  puts $file "   $note */"
+  set skip 0
+  foreach line $lines {
+    if {$skip} {
+      set skip [expr {[string trim $line] ne "\}"}]
+      continue
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $::supplies $name]} {
+      puts $file "${indent}pg_pin(\"$name\") \{"
+      puts $file "${indent}  voltage_name : $name;"
+      puts $file "${indent}  pg_type : [dict get $::supplies $name];"
+      puts $file "${indent}\}"
+      set skip 1
+      continue
+    }
+    regsub {^library \(\S+\)} $line "library ($library)" line
+    if {[regexp {^(\s*)area\s*:} $line -> indent]} {
+      set line "${indent}area : $::die_area ;"
+    }
+    puts $file $line
+    if {[regexp {^(\s*)nom_voltage\s*:} $line -> indent]} {
+      dict for {name type} $::supplies {
+        puts $file "${indent}voltage_map ($name, [expr {$type eq "primary_power" ? $::voltage : "0.0"}]);"
+      }
     }
   }
+  close $file
 }
-close $file
-puts "views: [file tail $target], $replaced values derated"
-puts [format "views: first table point above the unloaded output, %.2f to %.2f ps" \
-  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+set target $views_dir/aniso_accumulator_${corner}.lib
+write_model $target $lines aniso_accumulator_$corner \
+  "Clock-to-output is the latest, for setup."
+write_model $views_dir/aniso_accumulator_${corner}_early.lib $early_lines aniso_accumulator_${corner}_early \
+  "Clock-to-output is the earliest, for hold (read_liberty -min)."
+puts "views: [file tail $target] and its early companion, $replaced values from static timing at [llength $loads] loads"

@@ -1,0 +1,61 @@
+# ============================================================================
+# aniso_column.func.sdc: functional mode of a four-instance column
+# ============================================================================
+# Times in ps and capacitances in fF, as in the block's views.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk     -period 1250  [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Clocks are ideal, and OpenSTA then takes each view's clock tree path out of
+# its arcs. The registers of all four instances see the edge at time zero, as
+# a cluster tree balanced on that insertion would give them. The check
+# propagates the clocks for the joints between instances.
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# The views carry no logic function, so the held enable is set at every
+# instance and not only at the bottom.
+set_case_analysis 0 [get_ports scan_enable_in]
+set_case_analysis 0 [get_pins u*/scan_enable_in]
+
+# ============================================================================
+# Loads
+# ============================================================================
+
+set_load 10 [all_outputs]
+
+# ============================================================================
+# reg_clk: register chain
+# ============================================================================
+
+# The master at the bottom and the reader at the top keep the block's own
+# 6500 ps, so the column's ends measure each side of an instance.
+set_input_delay  -clock reg_clk -max 6500 [get_ports chain_in_*]
+set_input_delay  -clock reg_clk -min 0    [get_ports chain_in_*]
+set_output_delay -clock reg_clk -max 6500 [get_ports chain_out_*]
+set_output_delay -clock reg_clk -min 0    [get_ports chain_out_*]
+
+# ============================================================================
+# Scan joints
+# ============================================================================
+
+# Nothing shifts in this mode, and each scan_in is a crossing from the
+# reg_clk latch below into clk. It keeps the block's bound of one clk period.
+set_input_delay 0 -clock clk [get_ports scan_in]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check across the asynchronous joints.
+set_false_path -hold -from [get_ports scan_in]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+set_output_delay -clock reg_clk -max 3500 [get_ports scan_out]
+set_output_delay -clock reg_clk -min 0    [get_ports scan_out]
