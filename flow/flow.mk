@@ -153,7 +153,7 @@ route: $(ROUTE_DB)
 # ECO, fill, final database and GDS
 # ----------------------------------------------------------------------------
 $(STAMPS)/final: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SETUP) $(call steps_of,$(FINAL_STEPS)))
+	$(call stamp,$(ROUTE_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(call steps_of,$(FINAL_STEPS)))
 
 $(FINAL_DB): $(STAMPS)/final
 	$(call run_steps,$(FINAL_STEPS))
@@ -166,9 +166,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 GDS_CELLS    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(FINAL_GDS): $(FINAL_DB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \

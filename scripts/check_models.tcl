@@ -168,7 +168,7 @@ suppress_message STA 1212
 suppress_message STA 1140
 set tag [dict get $tags $corner]
 define_corners $corner
-foreach vt {L SL} {
+foreach vt {L SL R} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz

@@ -43,6 +43,9 @@ set ::env(FLOW_BUILD) $repo/build/checks
 set ::env(FLOW_SDC) ""
 source $repo/flow/scripts/setup.tcl
 open_stage [file normalize $db_file]
+# RVT cells of the routed hold repair
+source $repo/flow/scripts/rvt.tcl
+read_rvt_liberty
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

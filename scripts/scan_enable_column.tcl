@@ -25,6 +25,9 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   exit 1
 }
 open_stage $::env(CHECK_DB)
+# RVT cells of the routed hold repair
+source [file join $flow_scripts rvt.tcl]
+read_rvt_liberty
 read_sdc [file join $repo_dir constraints aniso_accumulator.shift.sdc]
 
 # A routed database is timed with its extracted SPEF

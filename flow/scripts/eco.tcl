@@ -1,10 +1,13 @@
 # ============================================================================
-# eco.tcl: routed timing and incremental repair in functional mode
+# eco.tcl: routed timing and hold repair in functional mode
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 
 open_stage 5_2_detail_route
+read_rvt_lef
+read_rvt_liberty
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -13,21 +16,24 @@ extract_routed eco_before
 report_stage_timing eco_before
 
 # ----------------------------------------------------------------------------
-# Repair of the remaining misses
+# Hold repair by threshold swap
 # ----------------------------------------------------------------------------
-# The margins cover the difference between this extraction and sign-off's
-if {[sta::worst_slack -max] < 3 || [sta::worst_slack -min] < 3} {
-  set before [cell_snapshot]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 3
-  repair_timing -hold -hold_margin 3
-  detailed_placement
-  route_changed_nets $before eco
-  extract_routed eco
+# Hold buffers inserted here and routed incrementally made the router route
+# every net again over the old wiring (599,519 markers in run eco-1), so the
+# routed database is repaired only by swaps to slower twins of the same
+# outline. The margin covers the difference between this extraction and
+# sign-off's, and cells keep 20 ps of setup slack.
+if {[sta::worst_slack -min] < 3} {
+  swap_for_hold eco 3 20
 }
 report_stage_timing eco
 
-# Supply pins of the cells added in this stage
-global_connect
+# The shift-mode stage cannot see functional setup, so it is given the cells
+# that have less than 20 ps of it
+set file [open [stage_report eco.setup_critical.txt] w]
+dict for {cell slack} [setup_critical_cells 20] {
+  puts $file "$cell $slack"
+}
+close $file
 
 write_db [stage_db 6_1_eco]

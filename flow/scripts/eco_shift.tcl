@@ -3,8 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 
 open_stage 6_1_eco
+read_rvt_liberty
 set ::clock_tree_built 1
 
 # One SDC per session, as in the shift_hold stage before routing
@@ -14,17 +16,17 @@ set_propagated_clock [all_clocks]
 extract_routed eco_shift_before
 report_stage_timing eco_shift_before
 
+set keep {}
+set file [open [stage_report eco.setup_critical.txt]]
+foreach line [split [string trim [read $file]] "\n"] {
+  dict set keep [lindex $line 0] [lindex $line 1]
+}
+close $file
+puts "eco_shift: [dict size $keep] cells kept for functional setup"
+
 if {[sta::worst_slack -min] < 3} {
-  set before [cell_snapshot]
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 3
-  detailed_placement
-  route_changed_nets $before eco_shift
-  extract_routed eco_shift
+  swap_for_hold eco_shift 3 20 $keep
 }
 report_stage_timing eco_shift
-
-# Supply pins of the cells added in this stage
-global_connect
 
 write_db [stage_db 6_1_eco_shift]

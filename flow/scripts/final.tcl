@@ -3,8 +3,10 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt.tcl]
 
 open_stage 6_2_fill
+read_rvt_liberty
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -25,7 +25,7 @@ if {![dict exists $corner_tags $corner]} {
 }
 set tag [dict get $corner_tags $corner]
 define_corners $corner
-foreach vt {L SL} {
+foreach vt {L SL R} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
