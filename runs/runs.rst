@@ -74,7 +74,7 @@ place-8        34c5c73      placement repair     +41.7     0.0         +6.6     
 cts-6          place-8      clock tree, repair   +19.4     0.0         +4.9      --        --     8,483       clk 266.3 to 300.0 ps, skew 33.7; reg_clk 269.6 to 272.4 ps
 grt-8          cts-6        global route         +3.8      0.0         +5.0      0         --     8,505       -13.1 before repair; shift stage: hold -32.8 to +4.9 ps
 column-1       grt-8        column abutment      --        --          --        --        --     --          LEF of grt-8: 77 of 77 pins a joint, M9 straps 47 of 47 joined
-drt-7          grt-8        detailed route       --        --          --        --        0      --          12,458, 1,397, 771 markers after iterations 0 to 2; 0 at the end, 2 h 2 min
+drt-7          grt-8        detailed route       --        --          --        --        0      --          12,458, 1,397, 771, 8 markers after iterations 0 to 3; 0 after 6, 2 h 2 min
 eco-1          drt-7        routed ECO, func     +15.8     0.0         -3.7      --        --     --          103 hold buffers routed again: 599,519 markers at 30% of iteration 0, stopped (closure-2.rst)
 ir-2           drt-7        signoff ir           --        --          --        --        --     --          scratch configuration on the routed database: VDD 2.88% (18.2 mV), VSS 2.74%, pass
 eco-2          drt-7        routed ECO, func     +15.9     0.0         +3.0      --        --     --          hold by threshold swap, no new wiring: 308 cells to slower twins (closure-2.rst)

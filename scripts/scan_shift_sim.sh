@@ -95,7 +95,7 @@ echo "netlist: $netlist"
 elements=$(grep -c -v -E "^scan_(in|out)$" "$chain_report")
 latches=$(grep -c -E "^scan_lockup_" "$chain_report")
 flops=$((elements - latches))
-netlist_flops=$(grep -c -E "^ *SDFHx[0-9]+_ASAP7_75t_S?L " "$netlist")
+netlist_flops=$(grep -c -E "^ *SDFHx[0-9]+_ASAP7_75t_(S?L|R) " "$netlist")
 echo "chain_flops: $flops"
 echo "lockup_latches: $latches"
 echo "netlist_scan_flops: $netlist_flops"
@@ -105,11 +105,11 @@ echo "netlist_scan_flops: $netlist_flops"
 # ----------------------------------------------------------------------------
 # Cell names
 # ----------------------------------------------------------------------------
-# The kit models only its RVT cells. Chain flops and latches keep their LVT
-# names for the wrappers in tests/scan/scan_cells.sv, every other cell is
-# renamed to its RVT twin of the same function.
+# The kit models only its RVT cells. Chain flops and latches of every
+# threshold take their LVT names for the wrappers in tests/scan/scan_cells.sv,
+# every other cell is renamed to its RVT twin of the same function.
 sed -E \
-  -e '/^ *(SDFHx[0-9]|DLLx[0-9])_ASAP7_75t_S?L /{s/_ASAP7_75t_SL /_ASAP7_75t_L /;b' -e '}' \
+  -e '/^ *(SDFHx[0-9]|DLLx[0-9])_ASAP7_75t_(S?L|R) /{s/_ASAP7_75t_(SL|R) /_ASAP7_75t_L /;b' -e '}' \
   -e 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' \
   "$netlist" > "$build/netlist_rvt.v"
 sources=("$repo/tests/scan/scan_shift_tb.sv" "$repo/tests/scan/scan_cells.sv" "$build/netlist_rvt.v"

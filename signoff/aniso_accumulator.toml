@@ -109,3 +109,32 @@ reason = "DLLx1 lockup latches of the scan chain, one between the clk and reg_cl
 mode    = "func"
 from_ns = "workload_window_start_ns"
 to_ns   = "workload_window_end_ns"
+
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/aniso_accumulator.lef"
+built     = "build/views/aniso_accumulator.lef"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_ss.lib"
+built     = "build/views/aniso_accumulator_ss.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_tt.lib"
+built     = "build/views/aniso_accumulator_tt.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_ff.lib"
+built     = "build/views/aniso_accumulator_ff.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_ss_early.lib"
+built     = "build/views/aniso_accumulator_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_tt_early.lib"
+built     = "build/views/aniso_accumulator_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_ff_early.lib"
+built     = "build/views/aniso_accumulator_ff_early.lib"

@@ -7,7 +7,10 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 6_1_eco_shift
 
 # Fillers only: decaps added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Each threshold flavour needs its own fillers, the RVT ones for the cells of
+# the routed hold repair
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 
