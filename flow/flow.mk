@@ -41,7 +41,7 @@ FLOORPLAN_STEPS = floorplan macros pins power_grid scan_swap
 PLACE_STEPS     = global_place scan_stitch repair_place
 CTS_STEPS       = clock_tree
 ROUTE_STEPS     = global_route shift_hold detail_route
-FINAL_STEPS     = eco eco_shift fill final
+FINAL_STEPS     = extract eco eco_shift fill final
 
 FLOORPLAN_DB    = $(FLOW_BUILD)/2_5_scan_swap.odb
 PLACE_DB        = $(FLOW_BUILD)/3_3_placed.odb

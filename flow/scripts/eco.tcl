@@ -12,7 +12,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-extract_routed eco_before
+read_spef -corner ss [stage_report routed.spef]
+read_spef -corner ff [stage_report routed.spef]
 report_stage_timing eco_before
 
 # ----------------------------------------------------------------------------

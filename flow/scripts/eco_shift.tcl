@@ -13,7 +13,8 @@ set ::clock_tree_built 1
 read_sdc $repo_dir/constraints/aniso_accumulator.shift.sdc
 set_propagated_clock [all_clocks]
 
-extract_routed eco_shift_before
+read_spef -corner ss [stage_report routed.spef]
+read_spef -corner ff [stage_report routed.spef]
 report_stage_timing eco_shift_before
 
 set keep {}
