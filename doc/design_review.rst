@@ -223,3 +223,72 @@ The cases of the second review are listed below.
        clean checkout (4,151 ps against 6,500 ps); in shift mode on the
        extracted layout (``signoff-0``) ``scan_out`` has 1,303.7 ps of setup
        slack at SS and meets hold
+
+3. Review of the First Full Pass
+================================
+
+The findings of a review of the first full pass (run ``signoff-0`` and the
+flow through ``grt-5``) are listed below. Runs are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R3-1
+     - Every sign-off figure rests on a scratch database whose detailed
+       route was capped at two iterations, so none describes a database
+       that ``make`` rebuilds.
+     - serious
+     - The whole run is made on the final database of ``make final``, with
+       no iteration cap and no scratch copy.
+     - run ``signoff-2``
+     - ``signoff-2`` ran on the final database that ``make final`` built at commit ``22e6108``, with no cap and no scratch copy (drc alone fails); a ``make signoff`` from a clean checkout has not yet run
+   * - R3-2
+     - Setup at global route fell by 32 ps when the port buffers were added,
+       to -26.9 ps on a path from ``u_bank0.stage2_bypass_q`` into the
+       completion queue.
+     - serious
+     - The port buffers are not the cause: all 384 left after repair stand
+       within 1.9 um of their pins (``grt-5``). The path spends 246 ps in a
+       chain of slew buffers on the bypass select, which fans out to about
+       400 loads across the south row, and global routing put its long nets
+       on M2 and M3. Global routing now assigns layers by resistance, and
+       placement, tree and global route repair setup with 40, 20 and 10 ps
+       of margin for the optimism of the placement estimate.
+     - runs ``grt-7``, ``grt-8``, ``signoff-2``
+     - ``grt-8`` +3.8 ps; ``signoff-2`` +15.9 ps at SS (TT +241.4, FF +309.5)
+   * - R3-3
+     - Shift-mode hold is repaired only by delaying ``reg_clk`` at its root,
+       and no stage repairs hold with the shift-mode SDC, so misses at FF
+       can remain.
+     - serious
+     - Stages ``shift_hold`` (after global route) and ``eco_shift`` (after
+       the routed ECO) read the shift-mode SDC alone and repair hold. The
+       functional timing is reported again after each.
+     - trial ``shold-1``; runs ``grt-8``, ``signoff-2``;
+       ``scripts/shift_hold_crossings.tcl``
+     - ``signoff-2`` shift-mode hold +14.8 / +7.4 / +2.6 ps at SS / TT / FF; own check +4.5 ps at FF
+   * - R3-4
+     - M8 carries current only over the keep-out, and the mesh is the M9
+       straps with one-cut stacks to the rails.
+     - minor
+     - Kept, with the reason in ``flow/scripts/power_grid.tcl``: a stack
+       from M9 to a rail cannot pass an M8 strap. The M9 straps now run to
+       the die edge, so they join through the abutted column (integration
+       notes, section on power).
+     - sign-off ``ir`` and ``grid``; ``make check-column``
+     - ``signoff-2`` IR 2.88% (VDD) and 2.74% (VSS); column abutment 47 of 47 straps joined
+   * - R3-5
+     - The routed picture is too dense to show the macros, the keep-out and
+       the pin edges.
+     - minor
+     - The final stage also writes a picture with the wiring hidden
+       (``runs/placement.png``).
+     - run ``signoff-2``
+     - ``runs/placement.png`` from the final database

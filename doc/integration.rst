@@ -14,12 +14,16 @@ abutment, and each instance answers to its own 2-bit strap ID. The ports and
 registers are specified in ``doc/interface.rst``, and the block's own
 clocking and floorplan in ``doc/specification.rst``.
 
-Every figure below names the run that made it (``runs/runs.rst``). Run
-``column-0`` is ``make check-column`` on views written from the database of
-run ``grt-5`` with global-route parasitics, ahead of the views of the final
-database. A figure written as *(figure from run final-1)* will be taken from
-the first final database and is not known yet. Figures in bold miss their
-limits.
+Every figure below names the run that made it (``runs/runs.rst``). The final
+database is that of run ``signoff-2``, built by ``make`` at commit
+``22e6108``, and its views were written by ``make views`` and are committed
+under ``views/``. They are identical to the views of the database of run
+``signoff-1``, which differed only in the router's patches, so figures of
+either run apply. Run ``column-2`` is ``make check-column`` with
+``COLUMN_CORNERS="SS TT FF"`` on those views. Run ``column-0`` was the same
+check on stand-in views of the database of run ``grt-5``, and it appears
+below only where a figure is compared before and after. Bold marks a figure
+that misses its limit and an item that could not be timed, which fails.
 
 1. Abstract and Pins
 ====================
@@ -43,8 +47,10 @@ Supply layers                   M8 (keep-out only) and M9
 --------------
 
 The pin groups of the abstract are listed below. Spans give the lowest and
-highest pin of a group from the die origin, taken from the abstract of run
-``column-0``. Every signal pin is 0.24 um deep from the die edge.
+highest pin of a group from the die origin, taken from the abstract of the
+final views (run ``signoff-1``). The pin positions are the same as in the
+abstract of run ``column-0``. Every signal pin is 0.24 um deep from the die
+edge.
 
 ==================================================  =====  ====  ======  ====================  ============
 Group                                               Edge   Pins  Layers  Span (um)             Of the edge
@@ -104,22 +110,24 @@ and joins them by ``scripts/column/aniso_column.v``. At each joint it
 requires every net of that netlist between the two instances to meet pin to
 pin (the same layer and x span, touching at the edge), no other shape of
 either instance to touch across the edge, and every M9 strap to line up with
-and reach the strap of its net in the next instance. The results are listed
-below.
+and reach the strap of its net in the next instance. On the final views
+every one of the 12 abutment checks passes. The results are listed below,
+with the strap joints of run ``column-0`` for comparison.
 
 ==============================  ====================  ====================  ====================  ==========
 Item                            Joint 0 to 1          Joint 1 to 2          Joint 2 to 3          Run
 ==============================  ====================  ====================  ====================  ==========
-chain and scan pins matched     77 of 77              77 of 77              77 of 77              column-0
-other shapes touching           0                     0                     0                     column-0
-M9 straps aligned               47 of 47              47 of 47              47 of 47              column-0
-M9 straps joined                **0 of 47**           **0 of 47**           **0 of 47**           column-0
+chain and scan pins matched     77 of 77              77 of 77              77 of 77              column-2
+other shapes touching           0                     0                     0                     column-2
+M9 straps aligned               47 of 47              47 of 47              47 of 47              column-2
+M9 straps joined                47 of 47              47 of 47              47 of 47              column-2
+M9 straps joined, before        **0 of 47**           **0 of 47**           **0 of 47**           column-0
 ==============================  ====================  ====================  ====================  ==========
 
-The M9 straps stop at the core edge, 1.071 um (``VDD``) and 1.040 um
-(``VSS``) inside the die at both ends, so abutted straps of one net are
-2.142 um and 2.080 um apart. They line up, but they do not join by abutment,
-and the check fails on this item. Section 6 gives the effect on the supply.
+In the views of run ``column-0`` the M9 straps stopped at the core edge,
+1.071 um inside the die, and did not join by abutment. The straps now run to
+the die edge, so the straps of one net meet with no gap at every joint. Run
+``column-1`` found the same on the abstract of run ``grt-8``.
 
 2.3 Register chain
 ------------------
@@ -149,7 +157,8 @@ chain inverts at each scan flop, so patterns are generated from the netlist.
 ``scan_enable_in`` enters the bottom instance and passes through buffers in
 each instance to ``scan_enable_out``. Driven within its 3.5 ns budget after a
 ``clk`` edge, it reaches the scan flops of all four instances before the
-next edge (section 7). In functional mode it is held at 0.
+next edge, as timed on the layout (section 7.2). In functional mode it is
+held at 0.
 
 3. Clocks
 =========
@@ -167,22 +176,31 @@ own registers. All instances are equal, so one figure per clock and corner
 balances the whole cluster.
 
 The Liberty views carry the insertion as the minimum and maximum clock tree
-paths of each clock pin. Their figures are listed below, with the 5% derates.
+paths of each clock pin. Their figures, with the 5% derates, are listed
+below. The cluster tree must be balanced on these figures.
 
 ======  =========================  =========================  ==========
 Corner  ``clk`` (ps)               ``reg_clk`` (ps)           Run
 ======  =========================  =========================  ==========
-SS      225.6 to 275.2             242.2 to 254.4             column-0
-TT      171.2 to 205.5             178.7 to 187.7             column-0
-FF      140.6 to 168.9             141.6 to 149.2             column-0
-SS      (figure from run final-1)  (figure from run final-1)  final-1
-TT      (figure from run final-1)  (figure from run final-1)  final-1
-FF      (figure from run final-1)  (figure from run final-1)  final-1
+SS      204.2 to 278.2             219.1 to 253.3             column-2
+TT      155.7 to 215.0             162.1 to 187.5             column-2
+FF      128.1 to 179.0             128.6 to 148.8             column-2
 ======  =========================  =========================  ==========
 
-The figures of ``column-0`` rest on global-route parasitics and will move
-with detailed routing. The cluster tree must be balanced on the figures of
-the final views.
+The block's own trees were also measured at SS on the extracted layout by
+``scripts/clock_tree_report.tcl``. The figures are listed below.
+
+===========  ===================================  ================  ==========  ==========
+Clock        Sinks                                Insertion (ps)    Skew (ps)   Run
+===========  ===================================  ================  ==========  ==========
+``clk``      every sink, the SRAM clock pins too  252.8 to 291.4    38.7        signoff-1
+``clk``      the 20 SRAM clock pins               277.0 to 286.9                signoff-1
+``reg_clk``  every sink                           258.7 to 262.0    3.3         signoff-1
+limit                                             at most 350       at most 80
+===========  ===================================  ================  ==========  ==========
+
+The insertion of the final database at TT and FF was not measured on the
+layout, only in the views above.
 
 3.2 Phase in shift mode
 -----------------------
@@ -190,25 +208,25 @@ the final views.
 In functional mode the two clocks are asynchronous and have no phase
 requirement. In shift mode both run at 10 ns from the tester, and their
 rising edges must reach the ``clk`` and ``reg_clk`` pins of every instance
-at the same time. Inside, ``reg_clk`` is delayed at its root to the mean
-arrival of ``clk`` (7 delay buffers, 270.8 ps against 282.5 ps at SS, run
-``cts-5``), and the paths between the two domains are timed for hold with
-both edges at the pins together. A phase error between the pins comes off
-that hold slack, as listed below.
+at the same time. Inside, ``reg_clk`` is delayed at its root by seven
+buffers to the mean arrival of ``clk`` (section 3.1), and the paths between
+the two domains are timed for hold with both edges exactly in phase at the
+pins (``scripts/shift_hold_crossings.tcl``). A phase error between the pins
+comes off that hold slack. The slacks, which are the limits on the phase
+error, are listed below.
 
 ========================================  ====================  ====================  ==========
 Limit on the phase error at the pins      SS                    FF                    Run
 ========================================  ====================  ====================  ==========
-``reg_clk`` ahead of ``clk``              14.2 ps               **-10.2 ps**          grt-5
-``clk`` ahead of ``reg_clk``              28.0 ps               19.0 ps               grt-5
-``reg_clk`` ahead of ``clk``              (figure from run      (figure from run      final-1
-                                          final-1)              final-1)
-``clk`` ahead of ``reg_clk``              (figure from run      (figure from run      final-1
-                                          final-1)              final-1)
+``reg_clk`` ahead of ``clk``              43.4 ps               4.5 ps                signoff-1
+``clk`` ahead of ``reg_clk``              27.6 ps               19.7 ps               signoff-1
 ========================================  ====================  ====================  ==========
 
-The negative figure means that at FF the block misses hold on these paths
-at global route even with both clocks exactly in phase.
+A path from ``reg_clk`` into ``clk`` loses hold margin when ``reg_clk``
+arrives first, and a path from ``clk`` into ``reg_clk`` when ``clk`` arrives
+first, so the tester's ``reg_clk`` edge may lead the ``clk`` edge at the pins
+by at most 4.5 ps and trail it by at most 19.7 ps (both set at FF). TT was
+not measured.
 
 4. Resets and Start-up
 ======================
@@ -301,20 +319,20 @@ agreed with the chip team.
 The supply pins are vertical M9 straps, 1.600 um wide. They repeat every
 6.080 um, the SRAM width, so that straps of both nets cross every SRAM. The
 strap positions are listed below (left edges from the die origin, abstract
-of run ``column-0``).
+of the final views, run ``signoff-1``).
 
 =========  =======  ===============================  ====================
 Net        Straps   Left edges (um)                  y (um)
 =========  =======  ===============================  ====================
-``VDD``    24       4.708 + 6.080 k, k = 0 to 23     1.071 to 97.749
-``VSS``    23       7.708 + 6.080 k, k = 0 to 22     1.040 to 97.780
+``VDD``    24       4.708 + 6.080 k, k = 0 to 23     0.000 to 98.820
+``VSS``    23       7.708 + 6.080 k, k = 0 to 22     0.000 to 98.820
 =========  =======  ===============================  ====================
 
-The straps repeat at the same x in every instance, so they line up through
-the column, but they end inside the die (section 2.2). The chip must
-therefore feed every instance's straps itself, through its own M9 or from
-above, and cannot rely on the column to carry current from one instance to
-the next.
+The straps repeat at the same x in every instance and run the full height
+of the die, so they line up and join through the column (section 2.2). The
+IR figure of section 6.3 assumes that every strap is fed along its length
+from above, so the chip must still feed the straps of every instance and
+not rely on the column alone to carry current from one instance to the next.
 
 6.2 Grid inside the block
 -------------------------
@@ -330,23 +348,26 @@ straps alone.
 6.3 Static IR drop
 ------------------
 
-The limit is 3% per rail at SS. Sign-off names no supply sources, so it feeds
-each net at every point of its M9 straps and the figure is the block's own
-drop from its M9 pins to its cells. The chip's drop to those pins comes on
-top and must fit in the chip's own share of the supply budget. The figures
-are listed below.
+The limit is 3% per rail at SS. The sign-off IR check is static and names no
+supply sources, so it treats every M9 strap pin as an ideal source and the
+figure is the block's own drop from its M9 pins to its cells. Each SRAM is
+assumed to draw the specification's 1.2 mW, because its only view is
+typical. The cluster's own
+grid drop to the M9 pins comes on top and must fit in the cluster's share of
+the supply budget. The figures of the final database are listed below, with
+those of run ``signoff-0`` for comparison.
 
 ==========================  ===========================  ===========================  ==========
 Figure                      ``VDD``                      ``VSS``                      Run
 ==========================  ===========================  ===========================  ==========
-static drop, SS             **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
-static drop, SS             (figure from run final-1)    (figure from run final-1)    final-1
+static drop, SS, before     **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
+static drop, SS             2.88% (18.2 mV)              2.74% (17.2 mV)              signoff-1
 ==========================  ===========================  ===========================  ==========
 
-The drop of ``signoff-0`` lies at the meta SRAM of bank 0, and every standard
-cell stays within 6.0 mV (1%). The flow has since filled each crossing of a
-strap and an SRAM supply strip with cuts, which has not been measured yet.
-Power on the workload at SS is 64.54 mW (run ``signoff-0``).
+The worst drop of ``signoff-1`` lies at the meta SRAM of bank 0
+(``u_bank0.u_meta_sram``). It rests on the SRAM power estimate and is an
+estimate itself. Power on the workload was not measured on the final
+database (run ``signoff-0`` gave 64.54 mW at SS).
 
 7. Port Timing
 ==============
@@ -390,34 +411,44 @@ joints between instances are timed with propagated clocks, whose equal trees
 cancel. The worst slack of each group, over both modes unless a mode is
 named, is listed below.
 
-=========================================  =====  ==========  ==========  ==========  ==========
-Paths                                      Check  SS (ps)     TT (ps)     FF (ps)     Run
-=========================================  =====  ==========  ==========  ==========  ==========
-chain joints, 225 endpoints                setup  +9,370.9    +9,517.4    +9,599.3    column-0
-chain joints                               hold   +417.1      +304.4      +237.1      column-0
-chain input side, bottom instance          setup  +3,248.1    +3,305.5    +3,333.5    column-0
-chain input side                           hold   +131.7      +97.4       +75.2       column-0
-chain output side, top instance            setup  +3,042.7    +3,164.8    +3,228.9    column-0
-chain output side                          hold   +298.6      +211.0      +156.1      column-0
-scan joints, shift                         setup  +4,688.3    +4,782.6    +4,834.9    column-0
-scan joints, shift                         hold   +5,238.2    +5,151.7    +5,103.4    column-0
-scan joints, functional bound              setup  +968.3      +1,062.6    +1,114.9    column-0
-scan input side, shift                     setup  +3,453.5    +3,460.8    +3,463.1    column-0
-scan input side, shift                     hold   +20.0       +7.4        +4.8        column-0
-scan output side                           setup  +1,240.9    +1,305.6    +1,343.9    column-0
-scan output side                           hold   +5,224.8    +5,156.0    +5,117.0    column-0
-scan enable to all four instances, shift   setup  +5,294.4    +5,524.4    +5,652.1    column-0
-scan enable to all four instances, shift   hold   +80.5       +53.0       +45.3       column-0
-``scan_enable_out`` of the top instance    setup  +2,115.4    +2,286.1    +2,382.8    column-0
-``scan_enable_out`` of the top instance    hold   +823.7      +635.8      +535.4      column-0
-=========================================  =====  ==========  ==========  ==========  ==========
+=========================================  =====  ==============  ==============  ==============  ==========
+Paths                                      Check  SS (ps)         TT (ps)         FF (ps)         Run
+=========================================  =====  ==============  ==============  ==============  ==========
+chain joints, 225 endpoints                setup  +9,356.0        +9,508.2        +9,592.7        column-2
+chain joints                               hold   +382.3          +277.7          +216.3          column-2
+chain input side, bottom instance          setup  +3,233.9        +3,297.6        +3,327.0        column-2
+chain input side                           hold   +100.3          +74.0           +55.4           column-2
+chain output side, top instance            setup  +3,047.2        +3,165.3        +3,225.4        column-2
+chain output side                          hold   +295.9          +207.8          +155.4          column-2
+scan joints, shift                         setup  +4,601.0        +4,723.9        +4,790.7        column-2
+scan joints, shift                         hold   **not timed**   **not timed**   **not timed**   column-2
+scan joints, functional bound              setup  +881.0          +1,003.9        +1,070.7        column-2
+scan input side, shift                     setup  +3,360.7        +3,395.3        +3,414.3        column-2
+scan input side, shift                     hold   **not timed**   **not timed**   **not timed**   column-2
+scan input side, functional bound          setup  +1,066.7        +1,116.1        +1,143.4        column-2
+scan output side                           setup  +1,271.0        +1,327.5        +1,360.3        column-2
+scan output side                           hold   +5,213.9        +5,149.0        +5,112.9        column-2
+scan enable to all four instances, shift   setup  **not timed**   **not timed**   **not timed**   column-2
+scan enable to all four instances, shift   hold   **not timed**   **not timed**   **not timed**   column-2
+``scan_enable_out`` of the top instance    setup  **not timed**   **not timed**   **not timed**   column-2
+``scan_enable_out`` of the top instance    hold   **not timed**   **not timed**   **not timed**   column-2
+whole column, functional                   setup  +881.0          +1,003.9        +1,070.7        column-2
+whole column, functional                   hold   +100.3          +74.0           +55.4           column-2
+=========================================  =====  ==============  ==============  ==============  ==========
 
-The same groups on the final views are *(figure from run final-1)*. The
-worst chain joint, from ``chain_out_rdata[1]`` of one instance to
-``chain_in_rdata[1]`` of the next, uses 599 ps of the 9,970 ps left after
-uncertainty at SS. The hold of ``scan_in`` at the bottom instance is thin at
-FF, so the chip's scan source must hold its data for at least 0 ps after the
-edge, as the budget states.
+Functional mode passes at every corner (13 of 13 items). Shift mode fails
+with 6 of 19 items at each corner, because the views are written in
+functional mode, where ``scan_enable_in`` is held at 0 and the scan ports
+carry no hold arcs. The scan enable, the hold of the scan input side and the
+hold of the scan joints therefore have no arcs to time. Shift-mode views are
+not yet provided, and this item stays open.
+
+Until they are, the scan enable through a column of four is timed on the
+layout itself by ``scripts/scan_enable_column.tcl``, at 4,336.1 ps against
+6,500 ps (run ``signoff-1``). The worst chain joint, from
+``chain_out_rdata[0]`` of one instance to ``chain_in_rdata[0]`` of the next,
+uses 614.0 ps of the 9,970 ps left after uncertainty at SS. The thinnest
+timed margin is the hold of the chain input side at FF (+55.4 ps).
 
 8. Views and Commands
 =====================
@@ -426,26 +457,46 @@ The hand-off views and the commands that build them are listed below. Every
 command runs from a clean checkout with the installed tools, and
 ``make final`` rebuilds the database from synthesis when its inputs change.
 
-==============================  ==============================================  =======================
-View                            File                                            Command
-==============================  ==============================================  =======================
-GDS                             ``build/flow/final/aniso_accumulator.gds``      ``make final``
-netlist                         ``build/flow/final/aniso_accumulator.final.v``  ``make final``
-DEF                             ``build/flow/final/aniso_accumulator.def``      ``make final``
-SPEF, extracted                 ``build/flow/final/aniso_accumulator.spef``     ``make final``
-LEF abstract                    ``build/views/aniso_accumulator.lef``           ``make views``
-Liberty at SS, TT and FF        ``build/views/aniso_accumulator_ss.lib``,       ``make views``
+==============================  ================================================  =======================
+View                            File                                              Command
+==============================  ================================================  =======================
+GDS                             ``build/flow/final/aniso_accumulator.gds``        ``make final``
+netlist                         ``build/flow/final/aniso_accumulator.final.v``    ``make final``
+DEF                             ``build/flow/final/aniso_accumulator.def``        ``make final``
+SPEF, extracted                 ``build/flow/final/aniso_accumulator.spef``       ``make final``
+LEF abstract                    ``build/views/aniso_accumulator.lef``             ``make views``
+Liberty at SS, TT and FF        ``build/views/aniso_accumulator_ss.lib``,         ``make views``
                                 ``_tt.lib``, ``_ff.lib``
-SDC by mode                     ``constraints/aniso_accumulator.func.sdc``,     committed
+early Liberty companions        ``build/views/aniso_accumulator_ss_early.lib``,   ``make views``
+                                ``_tt_early.lib``, ``_ff_early.lib``
+SDC by mode                     ``constraints/aniso_accumulator.func.sdc``,       committed
                                 ``constraints/aniso_accumulator.shift.sdc``
-column check                    ``build/column/*.log``, ``aniso_column.def``    ``make check-column``
-==============================  ==============================================  =======================
+column check                    ``build/column/*.log``, ``aniso_column.def``      ``make check-column``
+==============================  ================================================  =======================
 
 ``make check-column`` reads the views named by ``COLUMN_LEF``,
 ``COLUMN_LIB_SS``, ``COLUMN_LIB_TT`` and ``COLUMN_LIB_FF``, by default from
 the folder ``COLUMN_VIEWS`` (``build/views``), and times the corners in
 ``COLUMN_CORNERS`` (SS and FF) in the modes of ``COLUMN_MODES`` (``func``
 and ``shift``). A missing view fails the check. It takes a few seconds.
+
+The LEF abstract and the Liberty views of the final database are committed
+under ``views/`` with the same names. The routed database contains some RVT
+cells, because hold was repaired after routing by swapping 331 cells to
+slower threshold twins of the same outline. This does not affect
+integration, but the GDS contains RVT cells.
+
+``make check-models`` holds the Liberty views to static timing of the
+extracted layout on 1,418 arcs at each corner. The largest differences are
+listed below, against the limit of 10 ps.
+
+======  ====================  ====================  ==========
+Corner  Views                 Early companions      Run
+======  ====================  ====================  ==========
+SS      0.34 ps               0.31 ps               signoff-1
+TT      0.34 ps               0.31 ps               signoff-1
+FF      0.33 ps               0.30 ps               signoff-1
+======  ====================  ====================  ==========
 
 9. Estimates and Open Figures
 =============================
@@ -455,10 +506,10 @@ The kit gives the SRAM one typical timing view (218 ps clock to output,
 every path through an SRAM, in the block and in its Liberty views, is an
 estimate. The SRAM power for IR analysis is the specification's 1.2 mW per
 macro and not a measured figure, so the IR drop of section 6.3 is an
-estimate too. The figures of run ``column-0`` rest on global-route
-parasitics of a database whose detailed routing had not been made.
+estimate too.
 
-The figures still open are the insertion of each clock at each corner, the
-shift-mode phase limits, the static IR drop and the column timing on the
-final views, all from run ``final-1``. The M9 straps do not yet join across
-the abutted edges (section 2.2).
+Shift-mode views are not yet provided, so the column is not timed from the
+views in shift mode for the scan enable, the hold of the scan input side and
+the hold of the scan joints (section 7.2). The scan enable is timed on the
+layout instead. The insertion at TT and FF on the layout, the shift-mode
+phase limits at TT and the power of the final database were not measured.

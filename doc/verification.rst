@@ -184,38 +184,51 @@ does not exist yet.
 
 The project's own scripts cover the targets that the sign-off does not
 measure. Each prints its figures and a count of passed and failed checks, and
-each was seen to fail on a bad input. They are listed below.
+each was seen to fail on a bad input. ``make signoff`` runs them on the final
+database and its SPEF after the sign-off command. They are listed below with
+their results on the final database of run ``signoff-2`` (runs ``own-2`` and
+``column-2``). The checks of the views ran in ``own-1``, on the database of
+``signoff-1``, whose views were identical.
 
 ======================================  ===============================================  =============================================
-Script                                  Target                                           Last result
+Script                                  Target                                           Result
 ======================================  ===============================================  =============================================
-``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on a clean checkout's placed database
+``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on the placed database (``place-8``)
                                         orientations, layers, scan chain make-up
-``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.71% on a clean checkout (``ci-6``)
-``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        10.96% on the ``signoff-0`` database
-``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     missed on ``cts-1`` (skew 151.3 ps), met on
-                                        at SS over every sink, SRAM clock pins           the ``signoff-0`` database (``clock-0``:
-                                        included                                         286.8 ps, 35.6 ps)
-``scripts/scan_enable_column.tcl``      scan enable through a column of four within      fails on ``place-3`` (9,127 ps at the top
-                                        the 10 ns shift period and 3.5 ns budgets        output), passes on a clean checkout's placed
-                                                                                         database (4,318.1 ps, ``ci-6``)
-``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        fails on the ``signoff-0`` database (-143.4 ps
-                                        ``clk`` and ``reg_clk`` at SS and FF             at SS) and on ``grt-5`` (-10.2 ps at FF)
-``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      passes on the ``place-3`` netlist (5,956 flops,
-                                        and a column of four                             two latches; a column of four, 23,824 bits,
-                                                                                         0 mismatches, run ``scan-1``); fails on a
-                                                                                         netlist with a cut scan input
+``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.71%
+``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        11.09%
+``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     ``clk`` 252.8 to 291.4 ps, skew 38.7 ps;
+                                        at SS over every sink, SRAM clock pins           ``reg_clk`` 258.7 to 262.0 ps, 3.3 ps (failed
+                                        included                                         on ``cts-1``, skew 151.3 ps)
+``scripts/scan_enable_column.tcl``      scan enable through a column of four within      4,336.1 ps against 6,500 ps (failed on
+                                        the 10 ns shift period and 3.5 ns budgets        ``place-3``, 9,127 ps)
+``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        reg_clk into clk +43.4 ps (SS), +4.5 ps (FF);
+                                        ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +27.6, +19.7 ps (failed on
+                                                                                         ``signoff-0``, -143.4 ps; ``grt-5``, -10.2 ps)
+``scripts/x_check.sh``                  no control output unknown after reset (Icarus)   16 of 16
+``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      0 mismatches over 18,808 bits of one instance
+                                        and a column of four                             and 1,024 at the top of four (``scan-2``);
+                                                                                         failed on a netlist with a cut scan input
+``scripts/check_models.tcl``            Liberty views within 10 ps of static timing of   worst 0.34 ps (SS), 0.34 ps (TT), 0.33 ps (FF)
+                                        the extracted layout at SS, TT and FF
+``scripts/check_lef.tcl``               abstract true of the layout: outline, pins,      6 of 6
+                                        keep-out open on M1 to M4, obstructions
+``scripts/column_check.tcl``            four instances from the abstract abut, M9        abutment 12 of 12 (77 of 77 pins a joint, 47
+                                        straps join, column timed from the views at      of 47 straps); functional timing passes at SS
+                                        SS and FF in both modes                          and FF; **shift-mode scan paths untimed**
 ======================================  ===============================================  =============================================
+
+The column check fails in shift mode because the views are written in
+functional mode, where ``scan_enable_in`` is held at 0 and the scan paths
+carry no hold arcs, so the scan enable and the scan joints have no arcs to
+time (``signoff/pending``). The scan enable through the column is timed on
+the layout itself by ``scripts/scan_enable_column.tcl``.
 
 6. Not Yet Run
 ==============
 
-The following checks have not been run on the present design:
+The following have not been run on the present design:
 
-- the sign-off check gatesim (section 4);
-- shift-mode timing of ``scan_out`` on the extracted layout (DR-3, R2-3);
-- a scan shift simulation on a final netlist (run ``scan-1`` used the
-  stitched netlist of the placed database ``place-3``).
 - the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
   derived only (``doc/specification.rst``, sections 3.2 and 3.3);
-- static IR drop and timing on the extracted layout.
+- shift-mode timing of the column from the views (section 5).

@@ -78,6 +78,14 @@ drt-7          grt-8        detailed route       --        --          --       
 eco-1          drt-7        routed ECO, func     +15.8     0.0         -3.7      --        --     --          103 hold buffers routed again: 599,519 markers at 30% of iteration 0, stopped (closure-2.rst)
 ir-2           drt-7        signoff ir           --        --          --        --        --     --          scratch configuration on the routed database: VDD 2.88% (18.2 mV), VSS 2.74%, pass
 eco-2          drt-7        routed ECO, func     +15.9     0.0         +3.0      --        --     --          hold by threshold swap, no new wiring: 308 cells to slower twins (closure-2.rst)
+signoff-1      bc988c7      whole signoff        +15.9     0.0         +2.6      --        14258  7,417.6     FAIL: routing (21,079), drc (14,258), lvs; patches lost in the ECO (signoff-1.rst)
+column-2       signoff-1    column check         --        --          --        --        --     --          final views: abutment 12 of 12; shift mode untimed (no shift arcs)
+own-1          signoff-1    own checks           --        --          --        --        --     --          clk 252.8 to 291.4 ps, skew 38.7; SLVT 11.09%; models 0.34 ps; lef 6 of 6
+ci-8           bc988c7      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 20 minutes beside signoff-1
+eco-3          drt-7        routed ECO           +15.9     0.0         +3.0      --        --     --          extraction in a stage of its own, patches kept; same 331 swaps
+signoff-2      22e6108      whole signoff        +15.9     0.0         +2.6      --        15     7,417.6     FAIL: drc only, 15 markers of M7.W.2 at the SRAM stacks; routing and LVS pass
+own-2          signoff-2    own checks           --        --          --        --        --     --          same figures as own-1 on the re-made database; netlist unchanged
+scan-2         signoff-1    scan shift sim       --        --          --        --        --     --          final netlist (unchanged in signoff-2): 0 mismatches, one instance and four
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

@@ -1,0 +1,19 @@
+name,figure,value
+aniso_accumulator,bench_last_probe_latency_cycles,10
+aniso_accumulator,bench_probes_per_kcycle,1425
+aniso_accumulator,bench_single_texels_per_kcycle,1000
+aniso_accumulator,bench_workload_window_end_ns,17169
+aniso_accumulator,bench_workload_window_start_ns,2169
+aniso_accumulator,cell_area_um2,7417.62
+aniso_accumulator,core_area_um2,14124.3
+aniso_accumulator,die_area_um2,14653.4
+aniso_accumulator,excepted_endpoints,564
+aniso_accumulator,exceptions,22
+aniso_accumulator,hold_slack_ns,0.002563
+aniso_accumulator,max_delays_ns,1.25
+aniso_accumulator,period_ns,1.25
+aniso_accumulator,power_mw,64.6028
+aniso_accumulator,setup_slack_ns,0.015871
+aniso_accumulator,synth_cells,52334
+aniso_accumulator,timed_endpoints,25276
+aniso_accumulator,wire_length_um,292943

@@ -10,25 +10,32 @@ column, with the register chain and scan chain passing through by abutment.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final database of run `drt-5`, written by
-`flow/scripts/final.tcl` and reduced to 64 colours (SRAM rows on the south
-and north edges, the monitor keep-out right of centre, probe and descriptor
-pins on the west edge, texel and credit pins on the east edge), whose
-detailed routing was stopped after two iterations.
+The picture is the final database of run `signoff-2`, written by
+`flow/scripts/final.tcl` and reduced to 64 colours, with M8, M9 and the
+supply nets hidden. The SRAM rows stand on the south and north edges, the
+monitor keep-out right of centre, probe and descriptor pins on the west edge,
+texel and credit pins on the east edge, and the chain and scan pins on the
+south and north edges near the east corner. `runs/placement.png` shows the
+same database with the wiring hidden.
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` run has been made once,
-as run `signoff-0` on a database whose detailed routing had stopped after two
-iterations, and its verdict was SIGNOFF FAIL: routing, DRC, LVS, IR drop,
-hold slack and port buffers failed, the record check found no row of its
-own, and every other check passed or did not apply (`runs/signoff-0.rst`).
-The flow now carries a fix for each of those misses. Through global route
-the shift-mode hold miss shrinks from -143.4 ps to -10.2 ps at FF (run
-`grt-5`), and no database of the current flow has finished detailed routing,
-so none of the fixes has been measured by `signoff` on a routed design. The RTL is frozen at
-commit `17f740d`, with the outline fixed at 148.284 x 98.820 um. Every known
-miss is listed in `signoff/pending`.
+The design is **not signed off**. The whole `signoff` run on the final
+database that `make final` builds at commit `22e6108` (run `signoff-2`) gave
+SIGNOFF FAIL with 28 checks passed and one failed: drc finds 15 markers of
+the M7 maximum width rule over the north SRAM row, most likely the M7 pads of
+the cut arrays that carry the supply from the M9 straps to the SRAMs. Every
+other check passed or did not apply, among them routing, LVS, setup and hold
+in both modes at SS, TT and FF, and static IR drop. Each miss is listed in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+`17f740d`, with the outline fixed at 148.284 x 98.820 um.
+
+The steps of `make signoff` were run one by one on that database, with the
+project's checks beside the sign-off run (runs `own-2` and `column-2`),
+rather than as one `make signoff` from a clean checkout, which has not yet
+been run. The project's checks pass except the shift-mode part of the
+column check, because the Liberty views are written in functional mode and
+carry no shift-mode arcs.
 
 This is one flat block, so its own timing is the flat timing: there is no
 level below it whose views would need a separate flat check.
@@ -36,31 +43,37 @@ level below it whose views would need a separate flat check.
 The table gives the targets against the measured results. Each figure names
 its run in `runs/runs.rst`.
 
-| Target                                  | Limit             | Measured                                   | Run         |
-|-----------------------------------------|-------------------|--------------------------------------------|-------------|
-| Sustained probe rate                    | >= 1,400 / kcycle | 1,425                                      | signoff-0   |
-| Single-probe texel rate                 | >= 1,000 / kcycle | 1,000                                      | signoff-0   |
-| Last probe to texel, no contention      | <= 16 cycles      | 10                                         | signoff-0   |
-| Mutants caught, all / control           | 85% / 70%         | 96.7% / 100%                               | signoff-0   |
-| Coverage, lines / branches              | 90% / 90%         | 99.56% / 99.56%                            | signoff-0   |
-| Setup, func, SS / TT / FF               | >= 0              | +8.8 / +222.9 / +291.7 ps                  | signoff-0   |
-| Hold, func, SS / TT / FF                | >= 0              | +7.4 / +3.5 / **-1.3** ps                  | signoff-0   |
-| Setup, shift, SS / TT / FF              | >= 0              | +1,147.5 / +1,177.8 / +1,194.2 ps          | signoff-0   |
-| Hold, shift, SS / TT / FF               | >= 0              | **-143.4 / -116.2 / -101.8** ps            | signoff-0   |
-| Static IR drop, VDD / VSS               | <= 3%             | **4.80% / 4.68%** (at the SRAMs)           | signoff-0   |
-| DRC markers beyond a stock block        | 0                 | **316** (36 of 150 windows)                | signoff-0   |
-| Router markers / LVS shorts             | 0 / 0             | **11,823 / 452**                           | signoff-0   |
-| Power on the workload, SS               | --                | 64.54 mW (56.41 mW in the SRAMs)           | signoff-0   |
-| clk insertion / skew at SS, extracted   | <= 350 / 80 ps    | 251.3 to 286.8 / 35.6 ps                   | clock-0     |
-| reg_clk insertion / skew at SS          | <= 350 / 80 ps    | 84.3 to 87.6 / 3.3 ps                      | clock-0     |
-| SLVT share of cells                     | <= 32%            | 10.96%                                     | clock-0     |
-| Synthesized cells (size check)          | <= 156,000        | 52,334                                     | synth-4     |
-| Starting utilization                    | 53%               | 52.71% (die 148.284 x 98.820 um, 14,653 um2) | ci-6      |
-| Scan enable through a column of four    | <= 6,500 ps       | 4,318.1 ps (placed, with port buffers)     | ci-6        |
-| Scan shift, one instance and four       | 0 mismatches      | 0 (placed netlist of `place-3`)            | scan-1      |
+| Target                                 | Limit             | Measured                                                  | Run       |
+|----------------------------------------|-------------------|-----------------------------------------------------------|-----------|
+| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                                     | signoff-2 |
+| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                                     | signoff-2 |
+| Last probe to texel, no contention     | <= 16 cycles      | 10                                                        | signoff-2 |
+| Mutants caught, all / control          | 85% / 70%         | 96.7% / 100%                                              | signoff-2 |
+| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                           | signoff-2 |
+| Setup, func, SS / TT / FF              | >= 0              | +15.9 / +241.4 / +309.5 ps                                | signoff-2 |
+| Hold, func, SS / TT / FF               | >= 0              | +14.8 / +7.4 / +2.6 ps                                    | signoff-2 |
+| Setup, shift, SS / TT / FF             | >= 0              | +1,102.7 / +1,147.1 / +1,171.8 ps                         | signoff-2 |
+| Hold, shift, SS / TT / FF              | >= 0              | +14.8 / +7.4 / +2.6 ps                                    | signoff-2 |
+| Static IR drop, VDD / VSS              | <= 3%             | 2.88% / 2.74% (18.2 mV, at an SRAM)                       | signoff-2 |
+| DRC markers beyond a stock block       | 0                 | **15** (M7.W.2, 36 of 150 windows)                        | signoff-2 |
+| Router rule markers / LVS              | 0 / clean         | 0 / passes                                                | signoff-2 |
+| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)                | signoff-2 |
+| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)                          | signoff-2 |
+| Placed cells / cell area               | --                | 55,714 / 7,417.6 um2                                      | signoff-2 |
+| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 252.8 to 291.4 / 38.7 ps                                  | own-2     |
+| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.7 to 262.0 / 3.3 ps                                   | own-2     |
+| SLVT share of cells                    | <= 32%            | 11.09%                                                    | own-2     |
+| Starting utilization                   | 53%               | 52.71%                                                    | own-2     |
+| Scan enable through a column of four   | <= 6,500 ps       | 4,336.1 ps (extracted)                                    | own-2     |
+| Shift-mode hold between the clocks, FF | >= 0              | +4.5 ps (reg_clk into clk)                                | own-2     |
+| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)                      | scan-2    |
+| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                                  | own-2     |
+| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps                                     | own-1     |
+| LEF abstract against the layout        | agrees            | 6 of 6                                                    | own-1     |
+| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / **shift mode not timed** | column-2  |
+| Synthesized cells (size check)         | <= 156,000        | 52,334                                                    | synth-4   |
 
-Figures in bold miss their limits. The scan shift simulation has not run on
-a routed netlist.
+Figures in bold miss their limits.
 
 ## Layout of the repository
 
@@ -75,7 +88,8 @@ a routed netlist.
 | `scripts/`     | generators and the project's own checks                           |
 | `signoff/`     | sign-off configuration, locked limits and the pending list        |
 | `doc/`         | specification, interface, design review, integration notes      |
-| `runs/`        | run table, run records and the layout picture                     |
+| `views/`       | hand-off views: LEF abstract and Liberty at SS, TT and FF (generated) |
+| `runs/`        | run table, run records, `signoff.csv` and the layout pictures     |
 
 ## Tools and commands
 
@@ -89,6 +103,7 @@ from the committed files.
 | `make test`    | the CI set: lock, design, bench and mutants; unit benches; flow through placement; early sign-off; floorplan check |
 | `make place`   | synthesis (ORFS) and the project's stages through placement repair           |
 | `make final`   | clock tree, routing, ECO, fill, final database and GDS                       |
-| `make signoff` | the whole `signoff` run on the final database and the project's own checks   |
+| `make views`   | LEF, Liberty, netlists, SPEF and SDCs of the final database under `build/views` |
+| `make signoff` | views, the whole `signoff` run on the final database, the project's own checks and the checks of the views |
 
 `.ci/run` installs what is missing and runs `make test`.
