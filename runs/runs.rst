@@ -86,6 +86,7 @@ eco-3          drt-7        routed ECO           +15.9     0.0         +3.0     
 signoff-2      22e6108      whole signoff        +15.9     0.0         +2.6      --        15     7,417.6     FAIL: drc only, 15 markers of M7.W.2 at the SRAM stacks; routing and LVS pass
 own-2          signoff-2    own checks           --        --          --        --        --     --          same figures as own-1 on the re-made database; netlist unchanged
 scan-2         signoff-1    scan shift sim       --        --          --        --        --     --          final netlist (unchanged in signoff-2): 0 mismatches, one instance and four
+ci-9           cd0d43b      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in 949 s, empty HOME
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
