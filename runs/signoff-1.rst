@@ -64,11 +64,11 @@ The failing items, as the tool printed them (shortened):
   memory. Most of the min-area, enclosure and corner-spacing markers are
   where patches stood. The router itself ended with 0 markers (``drt-7``).
 - **M7 width.** Fifteen M7 shapes over the north SRAM row are wider than
-  0.64 um. They lie where the M9 straps cross the SRAMs' supply strips, so
-  they are most likely the M7 pads of the filled cut arrays from M9 to the
-  strips (commit ``8747c95``), as wide as the 1.6 um straps. This was not
-  confirmed on the layout, and the unrouted check of ``deck-1`` predates
-  that change.
+  0.64 um. They lie where the M9 straps cross the SRAMs' supply strips. At
+  (90.63, 81.50) um the final database holds a VDD stack whose VIA67 and
+  VIA78 arrays are one row of 14 cuts at 0.114 um (commit ``8747c95``), on
+  M7 pads 1.536 um wide. The unrouted check of ``deck-1`` predates that
+  change.
 - **GDS wires.** Six M2 shapes on 3 nm jogs between two VIA23 cuts
   (``VIA23 ( * 15543 ) VIA23 ( 118560 * ) ( 118557 * 0 )`` in the DEF) were
   not found in the GDS. They went with the patches, as ``signoff-2`` showed.

@@ -23,8 +23,8 @@ same database with the wiring hidden.
 The design is **not signed off**. The whole `signoff` run on the final
 database that `make final` builds at commit `22e6108` (run `signoff-2`) gave
 SIGNOFF FAIL with 28 checks passed and one failed: drc finds 15 markers of
-the M7 maximum width rule over the north SRAM row, most likely the M7 pads of
-the cut arrays that carry the supply from the M9 straps to the SRAMs. Every
+the M7 maximum width rule over the north SRAM row, at the 1.536 um wide M7
+pads of the cut arrays that carry the supply from the M9 straps to the SRAMs. Every
 other check passed or did not apply, among them routing, LVS, setup and hold
 in both modes at SS, TT and FF, and static IR drop. Each miss is listed in
 `signoff/pending` with its figure and cause. The RTL is frozen at commit
