@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # Detailed routing has a larger share of the machine
-set_thread_count 8
+set_thread_count 10
 
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \

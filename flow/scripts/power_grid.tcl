@@ -53,10 +53,60 @@ define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE
 # 1.7 mA through one strip in the drop analysis, and two cuts a level left
 # 30 mV (4.8%) there. pdngen spaces V6 cuts by the LEF (34 nm) where the deck
 # wants 45 nm, and one cut pitch applies to the whole stack, so it is set
-# for V8 (57 nm of spacing).
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+# for V8 (57 nm of spacing). A 14-cut array on V6 or V7 makes a 1.5 um M7
+# pad, over the deck's 640 nm limit, so those cuts are split into single
+# vias, each with its own 32 nm M7 pad.
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -split_cuts {M7 0.114}
 
 pdngen
+
+# pdngen puts a single V5 cut in each stack. An array of 14, whose M6 pad
+# joins the split V6 cuts, takes its place. Its M5 pad matches pdngen's M5
+# patch, and the M6 patches of the single cut go with it, since a pad that
+# stands out of the M6 bar makes a bend in M6.
+set old_via56 [$block findVia via5_6_24_32_1_1_114_114]
+set params    [$old_via56 getViaParams]
+$params setNumCutCols 14
+$params setXBottomEnclosure 0
+$params setYBottomEnclosure 11
+$params setXTopEnclosure 15
+$params setYTopEnclosure 0
+set via56 [odb::dbVia_create $block sram_via56_1x14]
+$via56 setViaParams $params
+
+set replaced 0
+set patches  0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set stacks {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] eq $old_via56} {
+        lappend stacks $sbox
+      }
+    }
+    foreach sbox $stacks {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $via56 $x $y STRIPE
+      incr replaced
+      set outside {}
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"
+            && [$shape xMin] >= $x - 23 && [$shape xMax] <= $x + 23
+            && ([$shape yMin] >= $y + 16 || [$shape yMax] <= $y - 16)} {
+          lappend outside $shape
+        }
+      }
+      foreach shape $outside {
+        odb::dbSBox_destroy $shape
+        incr patches
+      }
+    }
+  }
+}
+puts "power_grid: $patches M6 patches removed"
+puts "power_grid: $replaced SRAM stacks with 14 V5 cuts"
 
 # ----------------------------------------------------------------------------
 # M8 straps over the keep-out
