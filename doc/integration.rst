@@ -339,7 +339,8 @@ not rely on the column alone to carry current from one instance to the next.
 
 M1 and M2 carry follow-pin rails along every cell row. Each M9 strap drops a
 stack with one cut a level to the M2 rail of its net at every crossing, and
-stacks with cuts at a 0.114 um pitch to the SRAMs' M4 supply strips. M8
+stacks of 14 cuts a level at a 0.114 um pitch to the SRAMs' M4 supply strips,
+in which V6 and V7 are single vias so that no M7 pad is wider than 32 nm. M8
 carries current only over the keep-out, where four straps of 1.6 um join the
 M9 straps through V8 arrays, because an M8 strap across the rows would block
 the stacks from M9 to the rails. The mesh outside the keep-out is the M9

@@ -1229,11 +1229,14 @@ straps also drop via stacks to the SRAMs' M4 supply strips, which run across
 each macro for 5.89 um.
 
 Each stack to a rail has one cut a level, which keeps its pads narrow on M3
-to M7. The stacks to the SRAM strips have two cuts a level at a pitch of
+to M7. The stacks to the SRAM strips have 14 cuts a level at a pitch of
 0.114 um. The grid generator spaces cut arrays by the technology LEF, which
 allows 34 nm between V6 cuts where the KLayout deck wants 45 nm, and takes
 one cut pitch for a whole stack, so the pitch is set by V8 (57 nm of
-spacing).
+spacing). The deck limits M7 to 640 nm of width, so the V6 and V7 cuts of
+these stacks are single vias with their own 32 nm M7 pads rather than one
+array under a 1.5 um pad. The V5 level, where the generator places a single
+cut, is replaced by an array of 14 whose M6 pad joins the V6 cuts.
 
 M8 runs only over the keep-out, where there are no rails, and joins the M9
 straps there through V8 arrays. Wherever an M8 strap crosses the rows, a stack

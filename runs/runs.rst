@@ -87,6 +87,10 @@ signoff-2      22e6108      whole signoff        +15.9     0.0         +2.6     
 own-2          signoff-2    own checks           --        --          --        --        --     --          same figures as own-1 on the re-made database; netlist unchanged
 scan-2         signoff-1    scan shift sim       --        --          --        --        --     --          final netlist (unchanged in signoff-2): 0 mismatches, one instance and four
 ci-9           cd0d43b      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in 949 s, empty HOME
+deck-2         signoff-2    grid deck, M4-M9     --        --          --        --        220    --          whole die: M7.W.2 at every one of the 220 SRAM stacks (grid-1.rst)
+deck-3         trial        grid deck, M4-M9     --        --          --        --        1760   --          V6/V7 split, V5 array: M5.AUX.3 and M6.AUX.3 at pdngen's patches
+deck-4         589a361      grid deck, M4-M9     --        --          --        --        0      --          committed grid: stock rules only (grid-1.rst)
+grt-9          589a361      global route         +2.9      0.0         +4.8      0         --     --          -12.2 before repair; shift stage: hold -32.2 to +4.8 ps
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
