@@ -13,15 +13,16 @@ VIEWS_OPENROAD    = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# VIEWS_PARASITICS is spef for the final extraction, or estimate for the
-# global-route estimate of an unrouted database. The estimate is a stand-in,
-# and every view made from it says so. VIEWS_GDS is left empty where there
-# is no layout yet.
+# VIEWS_PARASITICS is spef for the final extraction, or estimate for an
+# unrouted database, from its global route or else from placement. The
+# estimate is a stand-in, and every view made from it says so. VIEWS_GDS is
+# left empty where there is no layout yet.
 VIEWS_DB         ?= $(FLOW_BUILD)/final/aniso_accumulator.final.odb
 VIEWS_SPEF       ?= $(FLOW_BUILD)/final/aniso_accumulator.spef
 VIEWS_GDS        ?= $(FLOW_BUILD)/final/aniso_accumulator.gds
 VIEWS_PARASITICS ?= spef
 VIEWS_CORNERS    := ss tt ff
+VIEWS_MODES      ?= func shift
 
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
             VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_OUT=$(abspath $(VIEWS_OUT))
@@ -38,15 +39,19 @@ define views_run
 	echo "$(3): $$(( $$(date +%s) - start )) s"
 endef
 
+# Functional views keep the names of the hand-off, shift views carry the mode
+VIEWS_LIBERTY_TARGETS = $(if $(filter func,$(VIEWS_MODES)),$(addprefix views-liberty-,$(VIEWS_CORNERS))) \
+                        $(if $(filter shift,$(VIEWS_MODES)),$(addprefix views-liberty-shift-,$(VIEWS_CORNERS)))
+
 .PHONY: views views-lef views-netlist views-copies check-models check-lef \
-        $(addprefix views-liberty-,$(VIEWS_CORNERS))
+        $(addprefix views-liberty-,$(VIEWS_CORNERS)) $(addprefix views-liberty-shift-,$(VIEWS_CORNERS))
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# Each Liberty corner is its own openroad session, which writes the model and
-# its early companion. make -j2 runs two at once.
-views: views-lef views-netlist $(addprefix views-liberty-,$(VIEWS_CORNERS)) views-copies
+# Each Liberty corner and mode is its own openroad session, which writes the
+# model and its early companion. make -j2 runs two at once.
+views: views-lef views-netlist $(VIEWS_LIBERTY_TARGETS) views-copies
 
 # The final SPEF is written with the final database
 ifeq ($(VIEWS_PARASITICS),spef)
@@ -60,7 +65,10 @@ views-netlist: $(VIEWS_DB)
 	$(call views_run,write_netlist,,netlist)
 
 $(addprefix views-liberty-,$(VIEWS_CORNERS)): views-liberty-%: $(VIEWS_DB) $(VIEWS_PARASITIC_INPUT)
-	$(call views_run,write_liberty,VIEWS_CORNER=$*,liberty_$*)
+	$(call views_run,write_liberty,VIEWS_CORNER=$* VIEWS_MODE=func,liberty_$*)
+
+$(addprefix views-liberty-shift-,$(VIEWS_CORNERS)): views-liberty-shift-%: $(VIEWS_DB) $(VIEWS_PARASITIC_INPUT)
+	$(call views_run,write_liberty,VIEWS_CORNER=$* VIEWS_MODE=shift,liberty_shift_$*)
 
 # One extraction model serves every corner, so each corner's SPEF links to
 # the single file. The estimate of a stand-in run is labelled in its first
@@ -71,7 +79,7 @@ views-copies: $(VIEWS_DB) $(VIEWS_PARASITIC_INPUT) $(VIEWS_GDS) views-liberty-ss
 ifeq ($(VIEWS_PARASITICS),spef)
 	cp $(VIEWS_SPEF) $(VIEWS_OUT)/aniso_accumulator.spef
 else
-	{ echo "// Stand-in: global-route estimate of $(notdir $(VIEWS_DB)), not an extraction"; \
+	{ echo "// Stand-in: estimate of $(notdir $(VIEWS_DB)), not an extraction"; \
 	  cat $(VIEWS_OUT)/work/aniso_accumulator_ss.estimate.spef; } > $(VIEWS_OUT)/aniso_accumulator.spef
 endif
 	for corner in $(VIEWS_CORNERS); do ln -sf aniso_accumulator.spef $(VIEWS_OUT)/aniso_accumulator_$$corner.spef; done
@@ -82,10 +90,12 @@ else
 endif
 	@{ echo "aniso_accumulator hand-off views"; \
 	   echo "database:   $(notdir $(VIEWS_DB))"; \
-	   echo "parasitics: $(if $(filter spef,$(VIEWS_PARASITICS)),extracted ($(notdir $(VIEWS_SPEF))),global-route estimate (STAND-IN, not extracted))"; \
+	   echo "parasitics: $(if $(filter spef,$(VIEWS_PARASITICS)),extracted ($(notdir $(VIEWS_SPEF))),estimate (STAND-IN, not extracted; source in the .lib headers))"; \
 	   echo "gds:        $(if $(VIEWS_GDS),$(notdir $(VIEWS_GDS)),none (no layout given))"; \
-	   echo "liberty:    functional mode, one session a corner, 5% OCV included;"; \
-	   echo "            *_early.lib carry the earliest clock-to-output for hold"; \
+	   echo "liberty:    one session a corner and mode, 5% OCV included;"; \
+	   echo "            aniso_accumulator_{ss,tt,ff}.lib in functional mode,"; \
+	   echo "            aniso_accumulator_shift_{ss,tt,ff}.lib in shift mode, scan_enable_in free;"; \
+	   echo "            *_early.lib carry the earliest clock-to-output and feedthrough for hold"; \
 	   echo "spef:       one file for every corner (one extraction model)"; \
 	   echo "sdc:        copies of constraints/*.sdc"; } > $(VIEWS_OUT)/MANIFEST
 	@cat $(VIEWS_OUT)/MANIFEST
@@ -96,18 +106,23 @@ endif
 CHECK_VIEWS     ?= $(VIEWS_OUT)
 VIEWS_CHECK_ENV  = FLOW_HOME=$(FLOW_HOME) CHECK_DB=$(VIEWS_DB) CHECK_PARASITICS=$(VIEWS_PARASITICS) CHECK_SPEF=$(VIEWS_SPEF)
 
-# Every corner runs, and the target fails if any of them failed
+# Every corner and mode runs, and the target fails if any of them failed
+VIEWS_CHECKS = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)-,$(VIEWS_CORNERS)))
+
 check-models:
 	@mkdir -p $(VIEWS_LOGS)
 	@failed=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  log=$(VIEWS_LOGS)/check_models_$$corner.log; \
-	  $(VIEWS_CHECK_ENV) CHECK_CORNER=$$corner CHECK_LIB=$(CHECK_VIEWS)/aniso_accumulator_$$corner.lib \
-	    CHECK_EARLY_LIB=$(CHECK_VIEWS)/aniso_accumulator_$${corner}_early.lib \
+	for check in $(VIEWS_CHECKS); do \
+	  mode=$${check%-*}; corner=$${check#*-}; \
+	  stem=aniso_accumulator_$$corner; \
+	  if [ $$mode = shift ]; then stem=aniso_accumulator_shift_$$corner; fi; \
+	  log=$(VIEWS_LOGS)/check_models_$${mode}_$$corner.log; \
+	  $(VIEWS_CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIB=$(CHECK_VIEWS)/$$stem.lib \
+	    CHECK_EARLY_LIB=$(CHECK_VIEWS)/$${stem}_early.lib \
 	    $(VIEWS_OPENROAD) $(VIEWS_REPO)/scripts/check_models.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	  grep -v -e "^OpenROAD " -e "^Features included" -e "^This program" -e "^Components of" -e "ORD-0030" $$log; \
 	done; \
-	echo "check-models: $$failed of $(words $(VIEWS_CORNERS)) corners failed"; \
+	echo "check-models: $$failed of $(words $(VIEWS_CHECKS)) corners and modes failed"; \
 	test $$failed -eq 0
 
 check-lef:

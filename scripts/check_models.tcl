@@ -1,8 +1,8 @@
 # ============================================================================
 # check_models.tcl: Liberty model against static timing of the layout
 # ============================================================================
-# Usage: CHECK_CORNER=ss|tt|ff CHECK_LIB=<lib> CHECK_DB=<odb>
-#        CHECK_PARASITICS=spef|estimate [CHECK_SPEF=<spef>]
+# Usage: CHECK_CORNER=ss|tt|ff [CHECK_MODE=func|shift] CHECK_LIB=<lib>
+#        CHECK_DB=<odb> CHECK_PARASITICS=spef|estimate [CHECK_SPEF=<spef>]
 #        openroad -exit scripts/check_models.tcl
 
 set repo_dir     [file dirname [file dirname [file normalize [info script]]]]
@@ -25,6 +25,10 @@ set corner $::env(CHECK_CORNER)
 set tags {ss SS tt TT ff FF}
 if {![dict exists $tags $corner]} {
   fail "unknown corner $corner"
+}
+set mode [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $::env(CHECK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  fail "CHECK_MODE is func or shift, not $mode"
 }
 foreach name {CHECK_LIB CHECK_DB} {
   if {![file exists $::env($name)]} {
@@ -180,14 +184,23 @@ read_db $::env(CHECK_DB)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Functional SDC with undriven clock ports, as the chip drives them. It is
+# SDC of the mode with undriven clock ports, as the chip drives them. It is
 # read before the clocks are propagated, so that port delays carry no
 # reference pin and can be replaced below.
-set file [open $repo_dir/constraints/aniso_accumulator.func.sdc]
+set file [open $repo_dir/constraints/aniso_accumulator.$mode.sdc]
 set sdc [read $file]
 close $file
 if {![regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $sdc {\1[all_inputs -no_clocks]} sdc]} {
-  fail "the functional SDC has no set_driving_cell on all inputs"
+  fail "the $mode SDC has no set_driving_cell on all inputs"
+}
+
+# The shift views leave scan_enable_in free, so that it has arcs, and the
+# layout is timed the same way
+if {$mode eq "shift"} {
+  set held {^\s*set_case_analysis\s+1\s+\[get_ports scan_enable_in\]\s*$}
+  if {[regsub -all -line $held $sdc "" sdc] != 1} {
+    fail "the shift SDC does not hold scan_enable_in at 1 in exactly one line"
+  }
 }
 set file [file tempfile sdc_file check_models.sdc]
 puts -nonewline $file $sdc
@@ -220,10 +233,13 @@ switch $::env(CHECK_PARASITICS) {
     puts "parasitics: extracted, [file tail $::env(CHECK_SPEF)]"
   }
   estimate {
-    if {[catch {estimate_parasitics -global_routing} message]} {
-      fail "no global route to estimate from: $message"
+    # From placement where the database has no routes yet, as in the views
+    set estimate_source [expr {[grt::have_routes] ? "global_routing" : "placement"}]
+    if {[catch {estimate_parasitics -$estimate_source} message]} {
+      fail "no $estimate_source estimate: $message"
     }
-    puts "parasitics: global-route estimate, a stand-in for extraction"
+    puts "parasitics: [dict get {global_routing global-route placement placement} $estimate_source]\
+      estimate, a stand-in for extraction"
   }
   default {
     fail "CHECK_PARASITICS is spef or estimate"
@@ -249,6 +265,7 @@ foreach port [get_ports *] {
   set port_of([get_full_name $port]) $port
 }
 set layout {}
+set through {}
 
 # ----------------------------------------------------------------------------
 # Setup and hold of inputs
@@ -268,7 +285,7 @@ foreach clock [all_clocks] {
       foreach path_end [find_timing_paths -${data_edge}_from $port_of($port) -path_delay min_max \
           -group_path_count 100000 -endpoint_path_count 1] {
         if {[$path_end is_output_delay]} {
-          keep_worst [list $port [get_full_name [$path_end pin]] combinational $data_edge] 0
+          dict set through [list [get_full_name [$path_end pin]] $port] 1
           continue
         }
         if {[$path_end target_clk] eq "NULL" || [$path_end target_clk] ne $clock} {
@@ -305,7 +322,18 @@ foreach clock [all_clocks] {
 # Clock-to-output
 # ----------------------------------------------------------------------------
 # Latest arrival at each output after the launching clock edge, with the
-# SDC's load on the port, and the earliest for the early companion
+# SDC's load on the port, and the earliest for the early companion. An
+# input port launched by the clock is a feedthrough, timed below.
+proc register_arrival {launch clock output_edge port side} {
+  foreach path_end [find_timing_paths -${launch}_from $clock -${output_edge}_to $port -path_delay $side \
+      -group_path_count 8 -endpoint_path_count 8] {
+    if {![[get_property $path_end startpoint] is_top_level_port]} {
+      return [to_ps [$path_end data_arrival_time]]
+    }
+  }
+  return ""
+}
+
 set earliest {}
 foreach clock [all_clocks] {
   set name [get_full_name [lindex [get_property $clock sources] 0]]
@@ -315,15 +343,40 @@ foreach clock [all_clocks] {
       set launch_time [to_ps [lindex [$clock waveform] [expr {$launch eq "rise" ? 0 : 1}]]]
       set type [expr {$launch eq "rise" ? "rising_edge" : "falling_edge"}]
       foreach output_edge {rise fall} {
-        foreach path_end [find_timing_paths -${launch}_from $clock -${output_edge}_to $port_of($port) \
-            -path_delay max -group_path_count 1] {
-          keep_worst [list $port $name $type $output_edge] [expr {[to_ps [$path_end data_arrival_time]] - $launch_time}]
+        set key [list $port $name $type $output_edge]
+        set arrival [register_arrival $launch $clock $output_edge $port_of($port) max]
+        if {$arrival ne ""} {
+          keep_worst $key [expr {$arrival - $launch_time}]
         }
-        foreach path_end [find_timing_paths -${launch}_from $clock -${output_edge}_to $port_of($port) \
-            -path_delay min -group_path_count 1] {
-          dict set earliest [list $port $name $type $output_edge] [expr {[to_ps [$path_end data_arrival_time]] - $launch_time}]
+        set arrival [register_arrival $launch $clock $output_edge $port_of($port) min]
+        if {$arrival ne ""} {
+          dict set earliest $key [expr {$arrival - $launch_time}]
         }
       }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Feedthroughs
+# ----------------------------------------------------------------------------
+# Latest delay from an input through to an output with the SDC's load, and
+# the earliest for the early companion
+set clock [lindex [all_clocks] 0]
+set launch_time [to_ps [lindex [$clock waveform] 0]]
+foreach pair [dict keys $through] {
+  lassign $pair port related
+  set_input_delay 0 -clock $clock $port_of($related)
+  set_output_delay 0 -clock $clock $port_of($port)
+  foreach output_edge {rise fall} {
+    set key [list $port $related combinational $output_edge]
+    foreach path_end [find_timing_paths -from $port_of($related) -${output_edge}_to $port_of($port) \
+        -path_delay max -group_path_count 1] {
+      keep_worst $key [expr {[to_ps [$path_end data_arrival_time]] - $launch_time}]
+    }
+    foreach path_end [find_timing_paths -from $port_of($related) -${output_edge}_to $port_of($port) \
+        -path_delay min -group_path_count 1] {
+      dict set earliest $key [expr {[to_ps [$path_end data_arrival_time]] - $launch_time}]
     }
   }
 }
@@ -461,11 +514,12 @@ proc compare {name model layout} {
   return [lmap failure $failures {string cat "$name: " $failure}]
 }
 
-puts "layout: [file tail $::env(CHECK_DB)], corner $corner"
-set failures [compare models_$corner $model $layout]
+puts "layout: [file tail $::env(CHECK_DB)], corner $corner, $mode mode"
+set name [expr {$mode eq "func" ? "models_$corner" : "models_${mode}_$corner"}]
+set failures [compare $name $model $layout]
 if {[llength $early_model]} {
   set early_layout [dict merge $layout $earliest]
-  lappend failures {*}[compare models_${corner}_early $early_model $early_layout]
+  lappend failures {*}[compare ${name}_early $early_model $early_layout]
 }
 
 foreach failure [lrange $failures 0 29] {

@@ -8,14 +8,18 @@ COLUMN_SCRIPT  := $(COLUMN_DIR)/column_check.tcl
 COLUMN_BUILD   ?= $(COLUMN_REPO)/build/column
 FLOW_HOME      ?= /opt/orfs/flow
 
-# Views, the built ones unless named
-COLUMN_VIEWS   ?= $(COLUMN_REPO)/build/views
-COLUMN_LEF     ?= $(COLUMN_VIEWS)/aniso_accumulator.lef
-COLUMN_LIB_SS  ?= $(COLUMN_VIEWS)/aniso_accumulator_ss.lib
-COLUMN_LIB_TT  ?= $(COLUMN_VIEWS)/aniso_accumulator_tt.lib
-COLUMN_LIB_FF  ?= $(COLUMN_VIEWS)/aniso_accumulator_ff.lib
-COLUMN_CORNERS ?= SS FF
-COLUMN_MODES   ?= func shift
+# Views, the built ones unless named. Each session also reads the early
+# companion beside its view for hold.
+COLUMN_VIEWS         ?= $(COLUMN_REPO)/build/views
+COLUMN_LEF           ?= $(COLUMN_VIEWS)/aniso_accumulator.lef
+COLUMN_LIB_SS        ?= $(COLUMN_VIEWS)/aniso_accumulator_ss.lib
+COLUMN_LIB_TT        ?= $(COLUMN_VIEWS)/aniso_accumulator_tt.lib
+COLUMN_LIB_FF        ?= $(COLUMN_VIEWS)/aniso_accumulator_ff.lib
+COLUMN_SHIFT_LIB_SS  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_ss.lib
+COLUMN_SHIFT_LIB_TT  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_tt.lib
+COLUMN_SHIFT_LIB_FF  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_ff.lib
+COLUMN_CORNERS       ?= SS FF
+COLUMN_MODES         ?= func shift
 
 .PHONY: check-column
 
@@ -29,7 +33,10 @@ COLUMN_SESSIONS = abutment $(foreach corner,$(COLUMN_CORNERS),$(addprefix $(corn
 column_abutment = COLUMN_STEP=abutment COLUMN_LEF=$(COLUMN_LEF) COLUMN_BUILD=$(COLUMN_BUILD) \
   FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit $(COLUMN_SCRIPT)
 
-column_timing = COLUMN_STEP=timing COLUMN_LIB=$(COLUMN_LIB_$(1)) COLUMN_CORNER=$(1) COLUMN_MODE=$(2) \
+column_lib = $(if $(filter shift,$(2)),$(COLUMN_SHIFT_LIB_$(1)),$(COLUMN_LIB_$(1)))
+
+column_timing = COLUMN_STEP=timing COLUMN_LIB=$(call column_lib,$(1),$(2)) \
+  COLUMN_EARLY_LIB=$(patsubst %.lib,%_early.lib,$(call column_lib,$(1),$(2))) COLUMN_CORNER=$(1) COLUMN_MODE=$(2) \
   sta -threads 1 -no_init -no_splash -exit $(COLUMN_SCRIPT)
 
 column_command = $(if $(filter abutment,$(1)),$(column_abutment),\

@@ -2,8 +2,8 @@
 # column_check.tcl: four abutted instances from the abstract and views
 # ============================================================================
 # Usage: COLUMN_STEP=abutment COLUMN_LEF=<lef> openroad -exit scripts/column_check.tcl
-#        COLUMN_STEP=timing COLUMN_LIB=<lib> COLUMN_CORNER=ss COLUMN_MODE=func \
-#          sta -exit scripts/column_check.tcl
+#        COLUMN_STEP=timing COLUMN_LIB=<lib> COLUMN_EARLY_LIB=<lib> COLUMN_CORNER=ss \
+#          COLUMN_MODE=func|shift sta -exit scripts/column_check.tcl
 
 set column_dir [file join [file dirname [file normalize [info script]]] column]
 set netlist    [file join $column_dir aniso_column.v]
@@ -347,20 +347,71 @@ if {$step eq "abutment"} {
 # Timing of the column from the Liberty views, one corner and mode
 # ============================================================================
 
-set lib    [setting COLUMN_LIB]
-set corner [setting COLUMN_CORNER]
-set mode   [setting COLUMN_MODE]
-set sdc    [file join $column_dir aniso_column.$mode.sdc]
+set lib       [setting COLUMN_LIB]
+set early_lib [setting COLUMN_EARLY_LIB]
+set corner    [setting COLUMN_CORNER]
+set mode      [setting COLUMN_MODE]
+set sdc       [file join $column_dir aniso_column.$mode.sdc]
 require_file $lib "Liberty view (COLUMN_LIB)"
+require_file $early_lib "early Liberty companion (COLUMN_EARLY_LIB)"
 require_file $netlist "column netlist"
 require_file $sdc "column constraints for mode '$mode'"
 puts "view: $lib"
+puts "early view: $early_lib"
 puts "corner: $corner"
 puts "mode: $mode"
+
+# ----------------------------------------------------------------------------
+# Views of the session's mode
+# ----------------------------------------------------------------------------
+# The header names the mode that a view was written in. A functional view
+# holds scan_enable_in at 0 and would leave the shift-mode items untimed.
+set mode_names {func Functional shift Shift}
+foreach view [list $lib $early_lib] {
+  set file [open $view]
+  set header [read $file 2000]
+  close $file
+  set written ""
+  regexp {/\*.*?\m(Functional|Shift) mode\M} $header -> written
+  verdict [expr {$written eq [dict get $mode_names $mode]}] \
+    "[file tail $view] is written in $mode mode (header: [expr {$written eq "" ? "no mode" : "$written mode"}])"
+}
+
+# The early companion gives the earliest clock-to-output and feedthrough,
+# so hold is timed with it (read_liberty -min). An arc missing from it would
+# be taken from the view, so both must hold the same arcs.
+proc view_arcs {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set arcs {}
+  set pin ""
+  set related ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set related ""
+      continue
+    }
+    regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
+    if {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+      lappend arcs [list $pin $related $type]
+    }
+  }
+  return [lsort $arcs]
+}
+set late_arcs  [view_arcs $lib]
+set early_arcs [view_arcs $early_lib]
+verdict [expr {[llength $late_arcs] > 0 && $late_arcs eq $early_arcs}] \
+  "the early companion holds the same arcs as the view ([llength $early_arcs] and [llength $late_arcs])"
 
 read_liberty $lib
 if {[llength [get_lib_cells -quiet */aniso_accumulator]] != 1} {
   verdict 0 "the view holds the cell aniso_accumulator"
+  finish
+}
+read_liberty -min $early_lib
+if {[llength [get_lib_cells -quiet */aniso_accumulator]] != 2} {
+  verdict 0 "the early companion holds the cell aniso_accumulator"
   finish
 }
 
@@ -379,18 +430,27 @@ foreach clock {clk reg_clk} {
   if {$start ne ""} {
     set stop [string first "pin(" $text [expr {$start + 4}]]
     set body [string range $text $start [expr {$stop < 0 ? "end" : $stop}]]
-    foreach kind {min max} {
-      set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*cell_rise\[^\}\]*"
-      if {[regexp "${pattern}values\\(\\s*\"(\[-0-9.eE+\]+)\"" $body -> value]} {
-        lappend figures $value
+    foreach edge {rise fall} {
+      foreach kind {min max} {
+        set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;\[^\}\]*cell_rise\[^\}\]*"
+        if {$edge eq "fall"} {
+          append pattern "\\\}\[^\}\]*cell_fall\[^\}\]*"
+        }
+        if {[regexp "${pattern}values\\(\\s*\"(\[-0-9.eE+\]+)\"" $body -> value]} {
+          lappend figures $value
+        }
       }
     }
   }
-  if {[llength $figures] == 2} {
-    puts [format "insertion_%s_ps: %.1f to %.1f" $clock {*}$figures]
-    set insertion($clock) $figures
+  if {[llength $figures] == 4} {
+    lassign $figures rise_min rise_max fall_min fall_max
+    puts [format "insertion_%s_ps: %.1f to %.1f" $clock $rise_min $rise_max]
+    set insertion($clock) [list $rise_min $rise_max]
+    set spread($clock) [expr {max($rise_max - $rise_min, $fall_max - $fall_min)}]
+    puts [format "tree_spread_%s_ps: %.1f" $clock $spread($clock)]
   }
-  verdict [expr {[llength $figures] == 2}] "the view gives the insertion of $clock (min and max clock tree paths)"
+  verdict [expr {[llength $figures] == 4}] \
+    "the view gives the insertion of $clock (min and max clock tree paths, rise and fall)"
 }
 if {[array size insertion] != 2} {
   finish
@@ -406,8 +466,31 @@ read_sdc $sdc
 # Every endpoint must be timed, so a missing arc in the view fails the group.
 # An allowance is taken off the slack where OpenSTA leaves a clock tree path
 # in the view's arc.
+#
+# Under ideal clocks OpenSTA moves an instance's clock pin by the view's min
+# or max clock tree path, and at a capturing instance it takes the one that
+# flatters the check, while the block's port budgets count from the mean
+# arrival at its registers, which lies between the two. A path that starts or ends at an instance's registers
+# therefore also gives up the spread of that clock's tree, so that no figure
+# is better than the budget. Paths from port to port, and the joints under
+# propagated clocks, carry no such allowance.
 set worst(max) ""
 set worst(min) ""
+set tree_spread [array get spread]
+
+proc tree_allowance {path} {
+  set clock ""
+  if {![[get_property $path endpoint] is_top_level_port]} {
+    set clock [get_property $path endpoint_clock]
+  } elseif {![[get_property $path startpoint] is_top_level_port]} {
+    set clock [get_property $path startpoint_clock]
+  }
+  if {$clock eq "" || $clock eq "NULL" || ![dict exists $::tree_spread [get_name $clock]]} {
+    return 0.0
+  }
+  return [dict get $::tree_spread [get_name $clock]]
+}
+
 proc endpoint_group {label endpoints delay {allowance 0}} {
   set count [llength $endpoints]
   if {$count == 0} {
@@ -418,29 +501,34 @@ proc endpoint_group {label endpoints delay {allowance 0}} {
     -endpoint_path_count 1 -sort_by_slack]
   set timed {}
   set worst ""
+  set slack ""
+  set spread 0.0
   foreach path $paths {
-    set slack [get_property $path slack]
     dict set timed [get_full_name [get_property $path endpoint]] 1
-    if {$worst eq "" || $slack < [get_property $worst slack]} {
-      set worst $path
+    set path_spread [expr {$::tree_spread eq "" ? 0.0 : [tree_allowance $path]}]
+    set path_slack [expr {[get_property $path slack] - $allowance - $path_spread}]
+    if {$worst eq "" || $path_slack < $slack} {
+      set worst  $path
+      set slack  $path_slack
+      set spread $path_spread
     }
   }
   if {$worst eq ""} {
-    verdict 0 "$label: 0 of $count endpoints timed"
+    verdict 0 "$label, [expr {$delay eq "max" ? "setup" : "hold"}]: 0 of $count endpoints timed"
     return
   }
   set points [get_property $worst points]
   set from   [get_full_name [get_property [lindex $points end-1] pin]]
   set to     [get_full_name [get_property $worst endpoint]]
-  set slack  [expr {[get_property $worst slack] - $allowance}]
   if {$::worst($delay) eq "" || $slack < $::worst($delay)} {
     set ::worst($delay) $slack
   }
   puts [format "%s_%s_slack_ps: %.1f" [string map {" " _ "," ""} $label] \
     [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+  set note [expr {$spread > 0 ? [format " after %.1f ps of tree spread" $spread] : ""}]
   verdict [expr {[dict size $timed] == $count && $slack >= 0}] \
-    [format "%s, %s: %d of %d endpoints timed, worst slack %+.1f ps, %s to %s" $label \
-      [expr {$delay eq "max" ? "setup" : "hold"}] [dict size $timed] $count $slack $from $to]
+    [format "%s, %s: %d of %d endpoints timed, worst slack %+.1f ps%s, %s to %s" $label \
+      [expr {$delay eq "max" ? "setup" : "hold"}] [dict size $timed] $count $slack $note $from $to]
 }
 
 # ----------------------------------------------------------------------------
@@ -478,6 +566,7 @@ set ideal_hold  [sta::worst_slack -min]
 # early tree out of the capture, which flatters a joint by the tree's spread.
 # With the clocks propagated, the four equal trees cancel exactly.
 set_propagated_clock [all_clocks]
+set tree_spread {}
 set joint_chain [get_pins {u1/chain_in_* u2/chain_in_* u3/chain_in_*}]
 set joint_scan  [get_pins {u1/scan_in u2/scan_in u3/scan_in}]
 foreach delay {max min} {

@@ -1,15 +1,22 @@
 # ============================================================================
-# setup_corner.tcl: one corner's libraries, database, constraints, parasitics
+# setup_corner.tcl: libraries, database, constraints of one corner and mode
 # ============================================================================
 
 set views_scripts [file dirname [file normalize [info script]]]
 set repo_dir      [file dirname [file dirname [file dirname $views_scripts]]]
 set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set corner        $::env(VIEWS_CORNER)
+set mode          [expr {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne "" ? $::env(VIEWS_MODE) : "func"}]
 set views_dir     $::env(VIEWS_OUT)
 set work_dir      $views_dir/work
 file mkdir $work_dir
 set_thread_count 4
+
+if {$mode ni {func shift}} {
+  error "VIEWS_MODE is func or shift, not $mode"
+}
+# Functional views keep their names, shift views carry the mode
+set stem [expr {$mode eq "func" ? "aniso_accumulator_$corner" : "aniso_accumulator_shift_$corner"}]
 
 # ----------------------------------------------------------------------------
 # Libraries of one corner
@@ -48,12 +55,12 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Functional constraints without clock drivers
+# Constraints of the mode without clock drivers
 # ----------------------------------------------------------------------------
 # write_timing_model counts a clock port's driving cell into every arc, so the
 # clock ports are left undriven and the chip's own tree drives them. Data
 # inputs keep the buffer of the SDC for their slew.
-set sdc_source $repo_dir/constraints/aniso_accumulator.func.sdc
+set sdc_source $repo_dir/constraints/aniso_accumulator.$mode.sdc
 set file [open $sdc_source]
 set text [read $file]
 close $file
@@ -61,7 +68,18 @@ set edits [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]\s*$} $text {\
 if {$edits == 0} {
   error "no set_driving_cell on \[all_inputs\] in $sdc_source"
 }
-set model_sdc $work_dir/aniso_accumulator.model_${corner}.sdc
+
+# The shift SDC holds scan_enable_in at 1, which leaves the enable without
+# arcs. The case is dropped, as in the column's shift constraints, so that the
+# view carries the enable's setup, hold and feedthrough to scan_enable_out.
+if {$mode eq "shift"} {
+  set edits [regsub -all -line {^\s*set_case_analysis\s+1\s+\[get_ports scan_enable_in\]\s*$} $text \
+    "# scan_enable_in left free for the view" text]
+  if {$edits != 1} {
+    error "expected one set_case_analysis on scan_enable_in in $sdc_source, found $edits"
+  }
+}
+set model_sdc $work_dir/$stem.model.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $text
 close $file
@@ -72,7 +90,7 @@ close $file
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-set check_sdc $work_dir/aniso_accumulator.model_${corner}.written.sdc
+set check_sdc $work_dir/$stem.model.written.sdc
 write_sdc -no_timestamp $check_sdc
 set file [open $check_sdc]
 set written [read $file]
@@ -84,6 +102,9 @@ foreach clock [all_clocks] {
       error "clock port $name still has a driving cell"
     }
   }
+}
+if {$mode eq "shift" && [regexp {set_case_analysis[^\n]*scan_enable_in} $written]} {
+  error "scan_enable_in is still held by a case analysis"
 }
 
 # ----------------------------------------------------------------------------
@@ -112,21 +133,25 @@ switch $parasitics {
     set parasitics_note "extracted parasitics ([file tail $spef])"
   }
   estimate {
-    estimate_parasitics -global_routing -spef_file $work_dir/aniso_accumulator_${corner}.estimate.spef
-    set parasitics_note "global-route estimate, a stand-in for extracted parasitics"
+    # A database from before global routing, such as 4_cts.odb, has no
+    # routes, so it is estimated from placement and its views say so
+    set estimate_source [expr {[grt::have_routes] ? "global_routing" : "placement"}]
+    estimate_parasitics -$estimate_source -spef_file $work_dir/$stem.estimate.spef
+    set parasitics_note "[dict get {global_routing global-route placement placement} $estimate_source]\
+      estimate, a stand-in for extracted parasitics"
   }
   default {
     error "VIEWS_PARASITICS is spef or estimate, not $parasitics"
   }
 }
-puts "views: corner $corner, [file tail $database], $parasitics_note"
+puts "views: corner $corner, $mode mode, [file tail $database], $parasitics_note"
 
 # Parasitics are reduced with the port loads of the moment and kept, so a
 # new load is seen only once they are read or estimated again
 proc load_outputs {load} {
   set_load $load [all_outputs]
   if {$::parasitics eq "estimate"} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -$::estimate_source
   } else {
     read_spef $::spef
   }

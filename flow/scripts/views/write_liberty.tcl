@@ -1,5 +1,5 @@
 # ============================================================================
-# write_liberty.tcl: Liberty model of one corner with OCV derates
+# write_liberty.tcl: Liberty model of one corner and mode
 # ============================================================================
 
 source [file join [file dirname [info script]] setup_corner.tcl]
@@ -11,8 +11,8 @@ source [file join [file dirname [info script]] setup_corner.tcl]
 # out the wire from the port's driver to the pin. Its pins, arcs and load
 # points are kept, and every value is replaced below by static timing of the
 # derated layout.
-set nominal $work_dir/aniso_accumulator_${corner}.nominal.lib
-write_timing_model -library_name aniso_accumulator_$corner -cell_name aniso_accumulator $nominal
+set nominal $work_dir/$stem.nominal.lib
+write_timing_model -library_name $stem -cell_name aniso_accumulator $nominal
 
 set file [open $nominal]
 set lines [split [read $file] "\n"]
@@ -79,7 +79,8 @@ proc input_constraints {names clock} {
       set path_ends [find_timing_paths -${data_edge}_from $::port_of($name) -path_delay min_max \
         -group_path_count 100000 -endpoint_path_count 1]
       foreach path_end $path_ends {
-        if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne $clock} {
+        if {[$path_end is_output_delay] || [$path_end target_clk] eq "NULL"
+            || [get_name [$path_end target_clk]] ne $clock} {
           continue
         }
         set capture [expr {[[$path_end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
@@ -127,6 +128,32 @@ proc clock_to_output {names clock} {
   return $found
 }
 
+# Latest and earliest delay from an input through to an output, and the
+# output's slews, at the present load. Only scan_enable_in passes through
+# to scan_enable_out, and only in shift mode. Keys are {output input
+# output_edge max|min}, and each value is {delay slew}.
+proc input_to_output {pairs} {
+  set clock [lindex [all_clocks] 0]
+  set found {}
+  foreach pair $pairs {
+    lassign $pair name related
+    set_input_delay 0 -clock $clock $::port_of($related)
+    set_output_delay 0 -clock $clock $::port_of($name)
+    foreach output_edge {rise fall} {
+      foreach side {max min} {
+        set path_ends [find_timing_paths -from $::port_of($related) -${output_edge}_to $::port_of($name) \
+          -path_delay $side -group_path_count 1]
+        foreach path_end $path_ends {
+          set delay [to_ps [expr {[$path_end data_arrival_time] - [edge_time [get_name $clock] rise]}]]
+          set slew [get_property $::port_of($name) slew_${side}_$output_edge]
+          dict set found [list $name $related $output_edge $side] [list $delay $slew]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Earliest and latest arrival at the clock pins of the registers and macros.
 # Keys are {clock min|max edge}.
 proc insertion_delays {clock} {
@@ -152,6 +179,7 @@ proc insertion_delays {clock} {
 # Ports of each clock and the load points, from the arcs of the model
 set input_ports  {}
 set output_ports {}
+set through      {}
 set loads        {}
 foreach arc $arcs {
   lassign $arc number pin related type group index
@@ -160,9 +188,13 @@ foreach arc $arcs {
   } elseif {$type in {rising_edge falling_edge}} {
     dict lappend output_ports [dict get $clock_of $related] $pin
     lappend loads {*}$index
+  } elseif {$type eq "combinational"} {
+    lappend through [list $pin $related]
+    lappend loads {*}$index
   }
 }
-set loads [lsort -real -unique $loads]
+set loads   [lsort -real -unique $loads]
+set through [lsort -unique $through]
 
 set inputs {}
 dict for {clock names} $input_ports {
@@ -179,14 +211,18 @@ foreach load $loads {
     dict set outputs $load [dict merge [expr {[dict exists $outputs $load] ? [dict get $outputs $load] : {}}] \
       [clock_to_output [lsort -unique $names] $clock]]
   }
+  if {[llength $through]} {
+    dict set outputs $load [dict merge [expr {[dict exists $outputs $load] ? [dict get $outputs $load] : {}}] \
+      [input_to_output $through]]
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Derated values
 # ----------------------------------------------------------------------------
 # A Liberty arc has one delay, so the model takes the latest clock-to-output
-# and an early companion the earliest, for the chip's hold analysis
-# (read_liberty -min). Their other arcs are the same.
+# and feedthrough delay, and an early companion the earliest, for the chip's
+# hold analysis (read_liberty -min). Their other arcs are the same.
 set early_lines $lines
 set replaced 0
 foreach arc $arcs {
@@ -216,6 +252,20 @@ foreach arc $arcs {
       }
       lappend new       [lindex [dict get $outputs $load [list $pin $launch $edge max]] $field]
       lappend new_early [lindex [dict get $outputs $load [list $pin $launch $edge min]] $field]
+    }
+  } elseif {$type eq "combinational"} {
+    set field [expr {[string match *transition $group] ? 1 : 0}]
+    set new {}
+    set new_early {}
+    foreach load $index {
+      foreach side {max min} {
+        set key [list $pin $related $edge $side]
+        if {![dict exists $outputs $load $key]} {
+          error "no path from $related to $pin for its combinational arc ($edge, $side) at $load fF"
+        }
+      }
+      lappend new       [lindex [dict get $outputs $load [list $pin $related $edge max]] $field]
+      lappend new_early [lindex [dict get $outputs $load [list $pin $related $edge min]] $field]
     }
   } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
     set key [list [dict get $clock_of $pin] [string range $type 0 2] $edge]
@@ -263,8 +313,9 @@ proc write_model {target lines library note} {
   puts $file "/* [file tail $target]: timing model of aniso_accumulator at [string toupper $::corner]"
   puts $file "   Generated by flow/scripts/views/write_liberty.tcl; do not edit."
   puts $file "   Source: [file tail $::database] with $::parasitics_note."
-  puts $file "   Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
-  puts $file "   (10% on the SRAM) included, clock uncertainty left out."
+  foreach line $::mode_note {
+    puts $file "   $line"
+  }
   puts $file "   $note */"
   set skip 0
   foreach line $lines {
@@ -294,9 +345,25 @@ proc write_model {target lines library note} {
   close $file
 }
 
-set target $views_dir/aniso_accumulator_${corner}.lib
-write_model $target $lines aniso_accumulator_$corner \
-  "Clock-to-output is the latest, for setup."
-write_model $views_dir/aniso_accumulator_${corner}_early.lib $early_lines aniso_accumulator_${corner}_early \
-  "Clock-to-output is the earliest, for hold (read_liberty -min)."
+# The functional header is kept word for word, so that the committed views
+# rebuild unchanged
+if {$mode eq "func"} {
+  set mode_note {
+    "Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
+    "(10% on the SRAM) included, clock uncertainty left out."
+  }
+  set late_note  "Clock-to-output is the latest, for setup."
+  set early_note "Clock-to-output is the earliest, for hold (read_liberty -min)."
+} else {
+  set mode_note {
+    "Shift mode, from aniso_accumulator.shift.sdc with scan_enable_in left free,"
+    "propagated clock tree, clock pins undriven, 5% OCV (10% on the SRAM)"
+    "included, clock uncertainty left out."
+  }
+  set late_note  "Clock-to-output and feedthrough are the latest, for setup."
+  set early_note "Clock-to-output and feedthrough are the earliest, for hold (read_liberty -min)."
+}
+set target $views_dir/$stem.lib
+write_model $target $lines $stem $late_note
+write_model $views_dir/${stem}_early.lib $early_lines ${stem}_early $early_note
 puts "views: [file tail $target] and its early companion, $replaced values from static timing at [llength $loads] loads"
