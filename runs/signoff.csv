@@ -9,11 +9,11 @@ aniso_accumulator,core_area_um2,14124.3
 aniso_accumulator,die_area_um2,14653.4
 aniso_accumulator,excepted_endpoints,564
 aniso_accumulator,exceptions,22
-aniso_accumulator,hold_slack_ns,0.002563
+aniso_accumulator,hold_slack_ns,0.002658
 aniso_accumulator,max_delays_ns,1.25
 aniso_accumulator,period_ns,1.25
-aniso_accumulator,power_mw,64.6028
-aniso_accumulator,setup_slack_ns,0.015871
+aniso_accumulator,power_mw,64.6017
+aniso_accumulator,setup_slack_ns,0.008281
 aniso_accumulator,synth_cells,52334
 aniso_accumulator,timed_endpoints,25276
-aniso_accumulator,wire_length_um,292943
+aniso_accumulator,wire_length_um,292939

@@ -138,3 +138,27 @@ built     = "build/views/aniso_accumulator_tt_early.lib"
 [[rebuilt]]
 committed = "views/aniso_accumulator_ff_early.lib"
 built     = "build/views/aniso_accumulator_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_ss.lib"
+built     = "build/views/aniso_accumulator_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_tt.lib"
+built     = "build/views/aniso_accumulator_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_ff.lib"
+built     = "build/views/aniso_accumulator_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_ss_early.lib"
+built     = "build/views/aniso_accumulator_shift_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_tt_early.lib"
+built     = "build/views/aniso_accumulator_shift_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/aniso_accumulator_shift_ff_early.lib"
+built     = "build/views/aniso_accumulator_shift_ff_early.lib"
