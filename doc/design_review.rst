@@ -247,8 +247,8 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
      - serious
      - The whole run is made on the final database of ``make final``, with
        no iteration cap and no scratch copy.
-     - run ``signoff-2``
-     - ``signoff-2`` ran on the final database that ``make final`` built at commit ``22e6108``, with no cap and no scratch copy (drc alone fails); a ``make signoff`` from a clean checkout has not yet run
+     - runs ``signoff-3``, ``clean-1``, ``signoff-5``
+     - ``signoff-3`` passes on the final database that ``make final`` built from an empty ``build/`` at commit ``589a361``; a clean clone rebuilt it byte for byte (``clean-1``) and ran ``make signoff`` (``signoff-5``)
    * - R3-2
      - Setup at global route fell by 32 ps when the port buffers were added,
        to -26.9 ps on a path from ``u_bank0.stage2_bypass_q`` into the
@@ -261,8 +261,8 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
        on M2 and M3. Global routing now assigns layers by resistance, and
        placement, tree and global route repair setup with 40, 20 and 10 ps
        of margin for the optimism of the placement estimate.
-     - runs ``grt-7``, ``grt-8``, ``signoff-2``
-     - ``grt-8`` +3.8 ps; ``signoff-2`` +15.9 ps at SS (TT +241.4, FF +309.5)
+     - runs ``grt-7``, ``grt-8``, ``grt-9``, ``signoff-3``
+     - ``grt-9`` +2.9 ps; ``signoff-3`` +8.3 ps at SS (TT +245.3, FF +313.3)
    * - R3-3
      - Shift-mode hold is repaired only by delaying ``reg_clk`` at its root,
        and no stage repairs hold with the shift-mode SDC, so misses at FF
@@ -271,9 +271,9 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
      - Stages ``shift_hold`` (after global route) and ``eco_shift`` (after
        the routed ECO) read the shift-mode SDC alone and repair hold. The
        functional timing is reported again after each.
-     - trial ``shold-1``; runs ``grt-8``, ``signoff-2``;
+     - trial ``shold-1``; runs ``grt-9``, ``signoff-3``;
        ``scripts/shift_hold_crossings.tcl``
-     - ``signoff-2`` shift-mode hold +14.8 / +7.4 / +2.6 ps at SS / TT / FF; own check +4.5 ps at FF
+     - ``signoff-3`` shift-mode hold +16.0 / +8.2 / +2.7 ps at SS / TT / FF; own check +3.2 ps at FF (``own-3``)
    * - R3-4
      - M8 carries current only over the keep-out, and the mesh is the M9
        straps with one-cut stacks to the rails.
@@ -283,12 +283,12 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
        the die edge, so they join through the abutted column (integration
        notes, section on power).
      - sign-off ``ir`` and ``grid``; ``make check-column``
-     - ``signoff-2`` IR 2.88% (VDD) and 2.74% (VSS); column abutment 47 of 47 straps joined
+     - ``signoff-3`` IR 1.25% (VDD) and 1.16% (VSS); column abutment 47 of 47 straps joined (``column-3``)
    * - R3-5
      - The routed picture is too dense to show the macros, the keep-out and
        the pin edges.
      - minor
      - The final stage also writes a picture with the wiring hidden
        (``runs/placement.png``).
-     - run ``signoff-2``
+     - run ``signoff-3``
      - ``runs/placement.png`` from the final database

@@ -15,15 +15,11 @@ registers are specified in ``doc/interface.rst``, and the block's own
 clocking and floorplan in ``doc/specification.rst``.
 
 Every figure below names the run that made it (``runs/runs.rst``). The final
-database is that of run ``signoff-2``, built by ``make`` at commit
-``22e6108``, and its views were written by ``make views`` and are committed
-under ``views/``. They are identical to the views of the database of run
-``signoff-1``, which differed only in the router's patches, so figures of
-either run apply. Run ``column-2`` is ``make check-column`` with
-``COLUMN_CORNERS="SS TT FF"`` on those views. Run ``column-0`` was the same
-check on stand-in views of the database of run ``grt-5``, and it appears
-below only where a figure is compared before and after. Bold marks a figure
-that misses its limit and an item that could not be timed, which fails.
+database is that of run ``signoff-3``, built by ``make`` from the flow of
+commit ``589a361``, and its views were written by ``make views`` and are
+committed under ``views/`` (run ``views-3``). Run ``column-3`` is
+``make check-column`` on those views. Bold marks a figure that misses its
+limit.
 
 1. Abstract and Pins
 ====================
@@ -182,9 +178,9 @@ below. The cluster tree must be balanced on these figures.
 ======  =========================  =========================  ==========
 Corner  ``clk`` (ps)               ``reg_clk`` (ps)           Run
 ======  =========================  =========================  ==========
-SS      204.2 to 278.2             219.1 to 253.3             column-2
-TT      155.7 to 215.0             162.1 to 187.5             column-2
-FF      128.1 to 179.0             128.6 to 148.8             column-2
+SS      202.8 to 277.3             218.7 to 253.0             views-3
+TT      154.7 to 214.0             161.9 to 187.2             views-3
+FF      127.2 to 178.0             128.5 to 148.6             views-3
 ======  =========================  =========================  ==========
 
 The block's own trees were also measured at SS on the extracted layout by
@@ -193,9 +189,9 @@ The block's own trees were also measured at SS on the extracted layout by
 ===========  ===================================  ================  ==========  ==========
 Clock        Sinks                                Insertion (ps)    Skew (ps)   Run
 ===========  ===================================  ================  ==========  ==========
-``clk``      every sink, the SRAM clock pins too  252.8 to 291.4    38.7        signoff-1
-``clk``      the 20 SRAM clock pins               277.0 to 286.9                signoff-1
-``reg_clk``  every sink                           258.7 to 262.0    3.3         signoff-1
+``clk``      every sink, the SRAM clock pins too  251.4 to 290.5    39.2        own-3
+``clk``      the 20 SRAM clock pins               276.2 to 288.7                own-3
+``reg_clk``  every sink                           258.3 to 261.5    3.2         own-3
 limit                                             at most 350       at most 80
 ===========  ===================================  ================  ==========  ==========
 
@@ -218,14 +214,14 @@ error, are listed below.
 ========================================  ====================  ====================  ==========
 Limit on the phase error at the pins      SS                    FF                    Run
 ========================================  ====================  ====================  ==========
-``reg_clk`` ahead of ``clk``              43.4 ps               4.5 ps                signoff-1
-``clk`` ahead of ``reg_clk``              27.6 ps               19.7 ps               signoff-1
+``reg_clk`` ahead of ``clk``              42.9 ps               3.2 ps                own-3
+``clk`` ahead of ``reg_clk``              28.0 ps               19.3 ps               own-3
 ========================================  ====================  ====================  ==========
 
 A path from ``reg_clk`` into ``clk`` loses hold margin when ``reg_clk``
 arrives first, and a path from ``clk`` into ``reg_clk`` when ``clk`` arrives
 first, so the tester's ``reg_clk`` edge may lead the ``clk`` edge at the pins
-by at most 4.5 ps and trail it by at most 19.7 ps (both set at FF). TT was
+by at most 3.2 ps and trail it by at most 19.3 ps (both set at FF). TT was
 not measured.
 
 4. Resets and Start-up
@@ -353,22 +349,23 @@ The limit is 3% per rail at SS. The sign-off IR check is static and names no
 supply sources, so it treats every M9 strap pin as an ideal source and the
 figure is the block's own drop from its M9 pins to its cells. Each SRAM is
 assumed to draw the specification's 1.2 mW, because its only view is
-typical. The cluster's own
-grid drop to the M9 pins comes on top and must fit in the cluster's share of
-the supply budget. The figures of the final database are listed below, with
-those of run ``signoff-0`` for comparison.
+typical. The cluster's own grid drop to the M9 pins comes on top and must
+fit in the cluster's share of the supply budget. The figures of the final
+database are listed below, with those of earlier grids for comparison.
 
 ==========================  ===========================  ===========================  ==========
 Figure                      ``VDD``                      ``VSS``                      Run
 ==========================  ===========================  ===========================  ==========
-static drop, SS, before     **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
-static drop, SS             2.88% (18.2 mV)              2.74% (17.2 mV)              signoff-1
+two cuts a level            **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
+14 cuts, single V5 cut      2.88% (18.2 mV)              2.74% (17.2 mV)              signoff-2
+14 cuts at every level      1.25% (7.9 mV)               1.16% (7.3 mV)               signoff-3
 ==========================  ===========================  ===========================  ==========
 
-The worst drop of ``signoff-1`` lies at the meta SRAM of bank 0
-(``u_bank0.u_meta_sram``). It rests on the SRAM power estimate and is an
-estimate itself. Power on the workload was not measured on the final
-database (run ``signoff-0`` gave 64.54 mW at SS).
+The worst ``VDD`` drop of ``signoff-3`` lies at the meta SRAM of bank 0
+(``u_bank0.u_meta_sram``) and the worst ``VSS`` drop at an SRAM clock
+buffer of the south row. The figure rests on the SRAM power estimate and is
+an estimate itself. Power on the workload at SS is 64.60 mW, of which
+56.41 mW is the SRAM estimate (run ``signoff-3``).
 
 7. Port Timing
 ==============
@@ -405,51 +402,61 @@ any register, a few gates inside its 625 ps.
 -----------------
 
 ``make check-column`` times the column from the Liberty views in OpenSTA,
-one session for each corner and mode. The ends of the column carry the
-budgets above, so they measure each side of an instance, with each view's
-clock tree path taken out so that its registers see the edge at the pin. The
-joints between instances are timed with propagated clocks, whose equal trees
-cancel. The worst slack of each group, over both modes unless a mode is
-named, is listed below.
+one session for each corner and mode, with the shift-mode views in shift
+mode. The ends of the column carry the budgets above, so they measure each
+side of an instance. The joints between instances are timed with propagated
+clocks, whose equal trees cancel. A view does not say where the register
+that a budget counts from lies in its clock tree, so every item at the ends
+gives up the spread of that clock's tree in the view (``clk`` 77.9 ps at SS
+and 55.5 ps at FF, ``reg_clk`` 36.8 ps and 21.1 ps). The worst slack of each
+group is listed below, over both modes unless a mode is named.
 
-=========================================  =====  ==============  ==============  ==============  ==========
-Paths                                      Check  SS (ps)         TT (ps)         FF (ps)         Run
-=========================================  =====  ==============  ==============  ==============  ==========
-chain joints, 225 endpoints                setup  +9,356.0        +9,508.2        +9,592.7        column-2
-chain joints                               hold   +382.3          +277.7          +216.3          column-2
-chain input side, bottom instance          setup  +3,233.9        +3,297.6        +3,327.0        column-2
-chain input side                           hold   +100.3          +74.0           +55.4           column-2
-chain output side, top instance            setup  +3,047.2        +3,165.3        +3,225.4        column-2
-chain output side                          hold   +295.9          +207.8          +155.4          column-2
-scan joints, shift                         setup  +4,601.0        +4,723.9        +4,790.7        column-2
-scan joints, shift                         hold   **not timed**   **not timed**   **not timed**   column-2
-scan joints, functional bound              setup  +881.0          +1,003.9        +1,070.7        column-2
-scan input side, shift                     setup  +3,360.7        +3,395.3        +3,414.3        column-2
-scan input side, shift                     hold   **not timed**   **not timed**   **not timed**   column-2
-scan input side, functional bound          setup  +1,066.7        +1,116.1        +1,143.4        column-2
-scan output side                           setup  +1,271.0        +1,327.5        +1,360.3        column-2
-scan output side                           hold   +5,213.9        +5,149.0        +5,112.9        column-2
-scan enable to all four instances, shift   setup  **not timed**   **not timed**   **not timed**   column-2
-scan enable to all four instances, shift   hold   **not timed**   **not timed**   **not timed**   column-2
-``scan_enable_out`` of the top instance    setup  **not timed**   **not timed**   **not timed**   column-2
-``scan_enable_out`` of the top instance    hold   **not timed**   **not timed**   **not timed**   column-2
-whole column, functional                   setup  +881.0          +1,003.9        +1,070.7        column-2
-whole column, functional                   hold   +100.3          +74.0           +55.4           column-2
-=========================================  =====  ==============  ==============  ==============  ==========
+=========================================  =====  ==============  ==============  ==========
+Paths                                      Check  SS (ps)         FF (ps)         Run
+=========================================  =====  ==============  ==============  ==========
+chain joints, 225 endpoints                setup  +9,354.7        +9,591.7        column-3
+chain joints                               hold   +276.4          +157.3          column-3
+chain input side, bottom instance          setup  +3,194.0        +3,307.3        column-3
+chain input side                           hold   +67.1           +37.7           column-3
+chain output side, top instance            setup  +3,011.0        +3,204.8        column-3
+chain output side                          hold   +144.6          +76.2           column-3
+scan joints, shift                         setup  +4,596.7        +4,788.0        column-3
+scan joints, shift                         hold   +5,225.9        +5,098.7        column-3
+scan joints, functional bound              setup  +876.7          +1,068.0        column-3
+scan input side, shift                     setup  +3,283.7        +3,358.8        column-3
+scan input side, shift                     hold   +24.5           +0.5            column-3
+scan input side, functional bound          setup  +989.2          +1,088.0        column-3
+scan output side                           setup  +1,230.0        +1,337.1        column-3
+scan output side                           hold   +5,126.5        +5,064.4        column-3
+scan enable to all four instances, shift   setup  +5,262.1        +5,621.3        column-3
+scan enable to all four instances, shift   hold   +2.6            **-4.3**        column-3
+``scan_enable_out`` of the top instance    setup  +2,198.3        +2,430.1        column-3
+``scan_enable_out`` of the top instance    hold   +609.2          +412.9          column-3
+=========================================  =====  ==============  ==============  ==========
 
-Functional mode passes at every corner (13 of 13 items). Shift mode fails
-with 6 of 19 items at each corner, because the views are written in
-functional mode, where ``scan_enable_in`` is held at 0 and the scan ports
-carry no hold arcs. The scan enable, the hold of the scan input side and the
-hold of the scan joints therefore have no arcs to time. Shift-mode views are
-not yet provided, and this item stays open.
+The abutment and the functional sessions pass at SS and FF, and so does the
+shift session at SS. The shift session at FF fails on the hold of the scan
+enable into the bottom instance, which reads -4.3 ps after the 55.5 ps
+allowance. TT was not run.
 
-Until they are, the scan enable through a column of four is timed on the
-layout itself by ``scripts/scan_enable_column.tcl``, at 4,336.1 ps against
-6,500 ps (run ``signoff-1``). The worst chain joint, from
-``chain_out_rdata[0]`` of one instance to ``chain_in_rdata[0]`` of the next,
-uses 614.0 ps of the 9,970 ps left after uncertainty at SS. The thinnest
-timed margin is the hold of the chain input side at FF (+55.4 ps).
+The allowance is pessimistic. The same holds were timed on the extracted
+layout with the shift-mode budgets counted from the mean clock arrival and
+the enable left free (run ``probe-1``). The table below compares them.
+
+==================================  ===============  ===============  ==============
+Hold at the bottom instance, FF     Views, no        Views, with      Layout
+                                    allowance        allowance
+==================================  ===============  ===============  ==============
+``scan_enable_in``                  +51.2 ps         -4.3 ps          +8.8 ps
+``scan_in``                         +56.0 ps         +0.5 ps          +13.6 ps
+==================================  ===============  ===============  ==============
+
+Read without the allowance, the views give these two holds about 42 ps
+better than the layout. A cluster timed from the views alone must therefore
+keep that margin on the scan inputs at FF, or take the layout figures above.
+The scan enable through a column of four is also timed on the layout itself
+by ``scripts/scan_enable_column.tcl``, at 4,338.5 ps against 6,500 ps (run
+``own-3``).
 
 8. Views and Commands
 =====================
@@ -470,34 +477,43 @@ Liberty at SS, TT and FF        ``build/views/aniso_accumulator_ss.lib``,       
                                 ``_tt.lib``, ``_ff.lib``
 early Liberty companions        ``build/views/aniso_accumulator_ss_early.lib``,   ``make views``
                                 ``_tt_early.lib``, ``_ff_early.lib``
+Liberty, shift mode             ``build/views/aniso_accumulator_shift_ss.lib``,   ``make views``
+                                ``_shift_tt.lib``, ``_shift_ff.lib`` and their
+                                ``_early`` companions
 SDC by mode                     ``constraints/aniso_accumulator.func.sdc``,       committed
                                 ``constraints/aniso_accumulator.shift.sdc``
 column check                    ``build/column/*.log``, ``aniso_column.def``      ``make check-column``
 ==============================  ================================================  =======================
 
+The shift-mode views are written with ``scan_enable_in`` free, so that they
+carry the enable's setup, hold and feedthrough to ``scan_enable_out``.
+
 ``make check-column`` reads the views named by ``COLUMN_LEF``,
-``COLUMN_LIB_SS``, ``COLUMN_LIB_TT`` and ``COLUMN_LIB_FF``, by default from
+``COLUMN_LIB_SS``, ``COLUMN_LIB_TT``, ``COLUMN_LIB_FF`` and
+``COLUMN_SHIFT_LIB_SS`` to ``COLUMN_SHIFT_LIB_FF``, with the early companion
+beside each, by default from
 the folder ``COLUMN_VIEWS`` (``build/views``), and times the corners in
 ``COLUMN_CORNERS`` (SS and FF) in the modes of ``COLUMN_MODES`` (``func``
 and ``shift``). A missing view fails the check. It takes a few seconds.
 
 The LEF abstract and the Liberty views of the final database are committed
 under ``views/`` with the same names. The routed database contains some RVT
-cells, because hold was repaired after routing by swapping 331 cells to
+cells, because hold was repaired after routing by swapping 307 cells to
 slower threshold twins of the same outline. This does not affect
 integration, but the GDS contains RVT cells.
 
 ``make check-models`` holds the Liberty views to static timing of the
-extracted layout on 1,418 arcs at each corner. The largest differences are
-listed below, against the limit of 10 ps.
+extracted layout, on 1,418 arcs at each corner in functional mode and 1,430
+in shift mode. The largest differences are listed below, against the limit
+of 10 ps.
 
-======  ====================  ====================  ==========
-Corner  Views                 Early companions      Run
-======  ====================  ====================  ==========
-SS      0.34 ps               0.31 ps               signoff-1
-TT      0.34 ps               0.31 ps               signoff-1
-FF      0.33 ps               0.30 ps               signoff-1
-======  ====================  ====================  ==========
+======  ==============  ==============  ==============  ==============  ==========
+Corner  Views, func     Early, func     Views, shift    Early, shift    Run
+======  ==============  ==============  ==============  ==============  ==========
+SS      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-3
+TT      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-3
+FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-3
+======  ==============  ==============  ==============  ==============  ==========
 
 9. Estimates and Open Figures
 =============================
@@ -509,8 +525,9 @@ estimate. The SRAM power for IR analysis is the specification's 1.2 mW per
 macro and not a measured figure, so the IR drop of section 6.3 is an
 estimate too.
 
-Shift-mode views are not yet provided, so the column is not timed from the
-views in shift mode for the scan enable, the hold of the scan input side and
-the hold of the scan joints (section 7.2). The scan enable is timed on the
-layout instead. The insertion at TT and FF on the layout, the shift-mode
-phase limits at TT and the power of the final database were not measured.
+The column check reads the hold of the scan inputs at FF with the whole
+spread of the ``clk`` tree given up, and fails the scan enable by 4.3 ps
+where the layout has +8.8 ps (section 7.2). The views do not yet name the
+clock arrival of the register that each budget counts from. The insertion
+at TT and FF on the layout and the shift-mode phase limits at TT were not
+measured.

@@ -176,8 +176,8 @@ The one surviving mutant of the default draw changes the trailing-zero count
 of a normalizer lane only where the count is already 30 or more, which leaves
 the sticky bit unchanged. The one line not covered is the normalizer's
 overflow branch, which no sum within the bound of the specification
-(section 2.4) reaches. Gate-level simulation needs the final netlist, which
-does not exist yet.
+(section 2.4) reaches. The testbench also passes on the final netlist in
+signoff's gate-level run (24 of 24 items, run ``signoff-3``).
 
 5. Project Checks
 =================
@@ -185,10 +185,9 @@ does not exist yet.
 The project's own scripts cover the targets that the sign-off does not
 measure. Each prints its figures and a count of passed and failed checks, and
 each was seen to fail on a bad input. ``make signoff`` runs them on the final
-database and its SPEF after the sign-off command. They are listed below with
-their results on the final database of run ``signoff-2`` (runs ``own-2`` and
-``column-2``). The checks of the views ran in ``own-1``, on the database of
-``signoff-1``, whose views were identical.
+database and its SPEF beside the sign-off command. They are listed below with
+their results on the final database of run ``signoff-3`` (runs ``own-3``,
+``views-3`` and ``column-3``).
 
 ======================================  ===============================================  =============================================
 Script                                  Target                                           Result
@@ -196,33 +195,36 @@ Script                                  Target                                  
 ``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on the placed database (``place-8``)
                                         orientations, layers, scan chain make-up
 ``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.71%
-``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        11.09%
-``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     ``clk`` 252.8 to 291.4 ps, skew 38.7 ps;
-                                        at SS over every sink, SRAM clock pins           ``reg_clk`` 258.7 to 262.0 ps, 3.3 ps (failed
+``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        11.12%
+``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     ``clk`` 251.4 to 290.5 ps, skew 39.2 ps;
+                                        at SS over every sink, SRAM clock pins           ``reg_clk`` 258.3 to 261.5 ps, 3.2 ps (failed
                                         included                                         on ``cts-1``, skew 151.3 ps)
-``scripts/scan_enable_column.tcl``      scan enable through a column of four within      4,336.1 ps against 6,500 ps (failed on
+``scripts/scan_enable_column.tcl``      scan enable through a column of four within      4,338.5 ps against 6,500 ps (failed on
                                         the 10 ns shift period and 3.5 ns budgets        ``place-3``, 9,127 ps)
-``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        reg_clk into clk +43.4 ps (SS), +4.5 ps (FF);
-                                        ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +27.6, +19.7 ps (failed on
+``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        reg_clk into clk +42.9 ps (SS), +3.2 ps (FF);
+                                        ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +28.0, +19.3 ps (failed on
                                                                                          ``signoff-0``, -143.4 ps; ``grt-5``, -10.2 ps)
 ``scripts/x_check.sh``                  no control output unknown after reset (Icarus)   16 of 16
 ``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      0 mismatches over 18,808 bits of one instance
-                                        and a column of four                             and 1,024 at the top of four (``scan-2``);
-                                                                                         failed on a netlist with a cut scan input
+                                        and a column of four                             and 1,024 at the top of four; failed on a
+                                                                                         netlist with a cut scan input
 ``scripts/check_models.tcl``            Liberty views within 10 ps of static timing of   worst 0.34 ps (SS), 0.34 ps (TT), 0.33 ps (FF)
-                                        the extracted layout at SS, TT and FF
+                                        the extracted layout at SS, TT and FF, in        in both modes; failed on a shift view with
+                                        functional and shift mode                        one arc raised by 20 ps
 ``scripts/check_lef.tcl``               abstract true of the layout: outline, pins,      6 of 6
                                         keep-out open on M1 to M4, obstructions
 ``scripts/column_check.tcl``            four instances from the abstract abut, M9        abutment 12 of 12 (77 of 77 pins a joint, 47
                                         straps join, column timed from the views at      of 47 straps); functional timing passes at SS
-                                        SS and FF in both modes                          and FF; **shift-mode scan paths untimed**
+                                        SS and FF in both modes                          and FF, shift at SS; **scan enable hold at
+                                                                                         FF in shift -4.3 ps**
 ======================================  ===============================================  =============================================
 
-The column check fails in shift mode because the views are written in
-functional mode, where ``scan_enable_in`` is held at 0 and the scan paths
-carry no hold arcs, so the scan enable and the scan joints have no arcs to
-time (``signoff/pending``). The scan enable through the column is timed on
-the layout itself by ``scripts/scan_enable_column.tcl``.
+The column check gives up the whole spread of the clock tree in each view at
+the ends of the column, because a view does not say where the register that
+a budget counts from lies in its tree. It fails the scan enable hold at FF
+in shift mode by 4.3 ps, where the extracted layout, timed with the same
+budgets, has +8.8 ps (run ``probe-1``). The item stands in
+``signoff/pending``.
 
 6. Not Yet Run
 ==============
@@ -231,4 +233,5 @@ The following have not been run on the present design:
 
 - the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
   derived only (``doc/specification.rst``, sections 3.2 and 3.3);
-- shift-mode timing of the column from the views (section 5).
+- the column check at TT, and the KLayout deck on the layers below M4 over
+  the whole die (signoff runs it on 36 of 150 windows).

@@ -91,6 +91,16 @@ deck-2         signoff-2    grid deck, M4-M9     --        --          --       
 deck-3         trial        grid deck, M4-M9     --        --          --        --        1760   --          V6/V7 split, V5 array: M5.AUX.3 and M6.AUX.3 at pdngen's patches
 deck-4         589a361      grid deck, M4-M9     --        --          --        --        0      --          committed grid: stock rules only (grid-1.rst)
 grt-9          589a361      global route         +2.9      0.0         +4.8      0         --     --          -12.2 before repair; shift stage: hold -32.2 to +4.8 ps
+drt-8          grt-9        detailed route       --        --          --        --        0      --          12,265, 1,359, 724, 10 markers after iterations 0 to 3; 0 after 6, 2 h 1 min, ten threads
+eco-4          drt-8        routed ECO           +8.3      0.0         +3.0      --        --     --          func hold -2.7 to +3.0 ps with 286 swaps; shift -0.3 to +3.2 ps with 21 (closure-3.rst)
+deck-5         eco-4        final deck, M4-M9    --        --          --        --        0      --          whole die, pins merged as signoff does: stock rules only (closure-3.rst)
+signoff-3      5dacad4      whole signoff        +8.3      0.0         +2.7      --        0      7,417.6     PASS: 29 passed, record written; IR 1.25% (closure-3.rst)
+own-3          signoff-3    own checks           --        --          --        --        --     --          7 of 7 pass: clk 251.4 to 290.5 ps, skew 39.2; SLVT 11.12%; scan 0 mismatches
+views-3        signoff-3    views and checks     --        --          --        --        --     --          shift views added; models 0.34 ps worst in both modes; lef 6 of 6
+column-3       views-3      column check         --        --          --        --        --     --          FAIL: scan enable hold at FF in shift -4.3 ps after 55.5 ps allowance; rest pass
+probe-1        signoff-3    port hold, shift     --        --          --        --        --     --          layout, budgets from the mean arrival: scan enable +8.8, scan_in +13.6 ps at FF
+signoff-4      ca1f043      whole signoff        +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, record within 2% (same database, repeat)
+clean-1        9b6cc92      make final, clone    +8.3      0.0         +3.0      --        0      --          clean clone, empty build: final database, DEF and netlist identical to eco-4's
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

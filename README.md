@@ -10,7 +10,7 @@ column, with the register chain and scan chain passing through by abutment.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final database of run `signoff-2`, written by
+The picture is the final database of run `signoff-3`, written by
 `flow/scripts/final.tcl` and reduced to 64 colours, with M8, M9 and the
 supply nets hidden. The SRAM rows stand on the south and north edges, the
 monitor keep-out right of centre, probe and descriptor pins on the west edge,
@@ -20,22 +20,23 @@ same database with the wiring hidden.
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` run on the final
-database that `make final` builds at commit `22e6108` (run `signoff-2`) gave
-SIGNOFF FAIL with 28 checks passed and one failed: drc finds 15 markers of
-the M7 maximum width rule over the north SRAM row, at the 1.536 um wide M7
-pads of the cut arrays that carry the supply from the M9 straps to the SRAMs. Every
-other check passed or did not apply, among them routing, LVS, setup and hold
-in both modes at SS, TT and FF, and static IR drop. Each miss is listed in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-`17f740d`, with the outline fixed at 148.284 x 98.820 um.
+Release 1.0 is commit `ca1f043`. Its database is the one that `make final`
+builds from the flow of commit `589a361`, and the views under `views/` are
+those of that database.
 
-The steps of `make signoff` were run one by one on that database, with the
-project's checks beside the sign-off run (runs `own-2` and `column-2`),
-rather than as one `make signoff` from a clean checkout, which has not yet
-been run. The project's checks pass except the shift-mode part of the
-column check, because the Liberty views are written in functional mode and
-carry no shift-mode arcs.
+The `signoff` command passes on it: the whole run on the final database
+(run `signoff-3`) gave SIGNOFF PASS with 29 checks passed and the record
+written, and a repeat against the committed record (run `signoff-4`) gave
+SIGNOFF PASS with 30 checks passed. A clone of the repository with an empty
+`build/` rebuilt the same database byte for byte (run `clean-1`).
+
+The design is **not fully signed off**, because one of the project's own
+checks fails. The four-instance column check, timed from the Liberty views,
+reads the hold of the scan enable at FF in shift mode as -4.3 ps after it
+gives up the whole 55.5 ps spread of the clk tree. The extracted layout
+gives +8.8 ps for that hold (run `probe-1`). The item is listed in
+`signoff/pending`. Every other own check passes. The RTL is frozen at commit
+`17f740d`, with the outline fixed at 148.284 x 98.820 um.
 
 This is one flat block, so its own timing is the flat timing: there is no
 level below it whose views would need a separate flat check.
@@ -45,33 +46,33 @@ its run in `runs/runs.rst`.
 
 | Target                                 | Limit             | Measured                                                  | Run       |
 |----------------------------------------|-------------------|-----------------------------------------------------------|-----------|
-| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                                     | signoff-2 |
-| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                                     | signoff-2 |
-| Last probe to texel, no contention     | <= 16 cycles      | 10                                                        | signoff-2 |
-| Mutants caught, all / control          | 85% / 70%         | 96.7% / 100%                                              | signoff-2 |
-| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                           | signoff-2 |
-| Setup, func, SS / TT / FF              | >= 0              | +15.9 / +241.4 / +309.5 ps                                | signoff-2 |
-| Hold, func, SS / TT / FF               | >= 0              | +14.8 / +7.4 / +2.6 ps                                    | signoff-2 |
-| Setup, shift, SS / TT / FF             | >= 0              | +1,102.7 / +1,147.1 / +1,171.8 ps                         | signoff-2 |
-| Hold, shift, SS / TT / FF              | >= 0              | +14.8 / +7.4 / +2.6 ps                                    | signoff-2 |
-| Static IR drop, VDD / VSS              | <= 3%             | 2.88% / 2.74% (18.2 mV, at an SRAM)                       | signoff-2 |
-| DRC markers beyond a stock block       | 0                 | **15** (M7.W.2, 36 of 150 windows)                        | signoff-2 |
-| Router rule markers / LVS              | 0 / clean         | 0 / passes                                                | signoff-2 |
-| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)                | signoff-2 |
-| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)                          | signoff-2 |
-| Placed cells / cell area               | --                | 55,714 / 7,417.6 um2                                      | signoff-2 |
-| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 252.8 to 291.4 / 38.7 ps                                  | own-2     |
-| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.7 to 262.0 / 3.3 ps                                   | own-2     |
-| SLVT share of cells                    | <= 32%            | 11.09%                                                    | own-2     |
-| Starting utilization                   | 53%               | 52.71%                                                    | own-2     |
-| Scan enable through a column of four   | <= 6,500 ps       | 4,336.1 ps (extracted)                                    | own-2     |
-| Shift-mode hold between the clocks, FF | >= 0              | +4.5 ps (reg_clk into clk)                                | own-2     |
-| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)                      | scan-2    |
-| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                                  | own-2     |
-| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps                                     | own-1     |
-| LEF abstract against the layout        | agrees            | 6 of 6                                                    | own-1     |
-| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / **shift mode not timed** | column-2  |
-| Synthesized cells (size check)         | <= 156,000        | 52,334                                                    | synth-4   |
+| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                                     | signoff-3 |
+| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                                     | signoff-3 |
+| Last probe to texel, no contention     | <= 16 cycles      | 10                                                        | signoff-3 |
+| Mutants caught, all / control          | 85% / 70%         | 96.7% / 100%                                              | signoff-3 |
+| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                           | signoff-3 |
+| Setup, func, SS / TT / FF              | >= 0              | +8.3 / +245.3 / +313.3 ps                                 | signoff-3 |
+| Hold, func, SS / TT / FF               | >= 0              | +16.0 / +8.2 / +2.7 ps                                    | signoff-3 |
+| Setup, shift, SS / TT / FF             | >= 0              | +1,102.1 / +1,146.6 / +1,171.2 ps                         | signoff-3 |
+| Hold, shift, SS / TT / FF              | >= 0              | +16.0 / +8.2 / +2.7 ps                                    | signoff-3 |
+| Static IR drop, VDD / VSS              | <= 3%             | 1.25% / 1.16% (7.9 / 7.3 mV)                              | signoff-3 |
+| DRC markers beyond a stock block       | 0                 | 0 (36 of 150 windows; M4 to M9 over the whole die, deck-5)  | signoff-3 |
+| Router rule markers / LVS              | 0 / clean         | 0 / passes                                                | signoff-3 |
+| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)                | signoff-3 |
+| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)                          | signoff-3 |
+| Placed cells / cell area               | --                | 55,715 / 7,417.6 um2                                      | signoff-3 |
+| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 251.4 to 290.5 / 39.2 ps                                  | own-3     |
+| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.3 to 261.5 / 3.2 ps                                   | own-3     |
+| SLVT share of cells                    | <= 32%            | 11.12%                                                    | own-3     |
+| Starting utilization                   | 53%               | 52.71%                                                    | own-3     |
+| Scan enable through a column of four   | <= 6,500 ps       | 4,338.5 ps (extracted)                                    | own-3     |
+| Shift-mode hold between the clocks, FF | >= 0              | +3.2 ps (reg_clk into clk)                                | own-3     |
+| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)                      | own-3     |
+| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                                  | own-3     |
+| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps (both modes)                        | views-3   |
+| LEF abstract against the layout        | agrees            | 6 of 6                                                    | views-3   |
+| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / **scan enable hold at FF, shift: -4.3 ps with the tree allowance** | column-3  |
+| Synthesized cells (size check)         | <= 156,000        | 52,334                                                    | signoff-3 |
 
 Figures in bold miss their limits.
 
