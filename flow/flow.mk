@@ -189,4 +189,5 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 
-final: $(FINAL_DB) $(FINAL_GDS)
+# The synthesized netlist is a sign-off input too (files.synth)
+final: $(FINAL_DB) $(FINAL_GDS) $(SYNTH_NETLIST)
