@@ -118,3 +118,28 @@ A clone of commit ``9b6cc92`` with an empty ``build/`` ran ``make final``
 (run ``clean-1``) beside these runs. Its routed and final databases, DEF and
 netlist are identical byte for byte to those above. The SPEF and GDS differ
 only in their date stamps.
+
+6. Clean make signoff
+=====================
+
+The same clone, brought to commit ``ca1f043`` with its ``build/`` from
+``clean-1``, then ran ``make signoff`` (run ``signoff-5``). ``make`` found
+every flow stage up to date by content and rebuilt the views, which the
+``rebuilt`` check found equal to the committed ones. The sign-off command
+failed four checks on one cause.
+
+.. code-block:: text
+
+   ERROR size     error run: files.synth: there is no file build/flow/synth/aniso_accumulator.synth.v
+   ERROR equiv    error run: files.synth: there is no file build/flow/synth/aniso_accumulator.synth.v
+   ERROR gatesim  error synth/build: files.synth: there is no file build/flow/synth/aniso_accumulator.synth.v
+   FAIL  record   fail measured: 1 recorded figures were not measured: synth_cells
+
+Only ``make synth`` copied the synthesized netlist to the path that the
+configuration names, and ``make final`` did not, so a build that starts from
+``make signoff`` never wrote it. ``make final`` now copies it too (commit
+``384ec64``). The netlist of the clone is identical to the one that passed
+size, equiv and gatesim in ``signoff-3``, ``signoff-4`` and ``release-1``.
+Every other check of ``signoff-5`` passed, drc, ir, slack, lvs and rebuilt
+among them. ``make signoff`` has not yet been run again from a clean
+checkout with the fix.

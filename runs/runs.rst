@@ -101,6 +101,9 @@ column-3       views-3      column check         --        --          --       
 probe-1        signoff-3    port hold, shift     --        --          --        --        --     --          layout, budgets from the mean arrival: scan enable +8.8, scan_in +13.6 ps at FF
 signoff-4      ca1f043      whole signoff        +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, record within 2% (same database, repeat)
 clean-1        9b6cc92      make final, clone    +8.3      0.0         +3.0      --        0      --          clean clone, empty build: final database, DEF and netlist identical to eco-4's
+ci-10          ca1f043      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 27 minutes beside the runs below, empty HOME
+release-1      ca1f043      signoff --release    +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, release run (release-1.rst)
+signoff-5      ca1f043      clean make signoff   +8.3      0.0         +2.7      --        0      7,417.6     FAIL: size, equiv, gatesim, record: no synthesized netlist file (closure-3.rst)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

@@ -26,9 +26,14 @@ those of that database.
 
 The `signoff` command passes on it: the whole run on the final database
 (run `signoff-3`) gave SIGNOFF PASS with 29 checks passed and the record
-written, and a repeat against the committed record (run `signoff-4`) gave
-SIGNOFF PASS with 30 checks passed. A clone of the repository with an empty
-`build/` rebuilt the same database byte for byte (run `clean-1`).
+written, and the release run against the committed record (run `release-1`,
+`--release`) gave SIGNOFF PASS with 30 checks passed. A clone of the
+repository with an empty `build/` rebuilt the same database byte for byte
+(run `clean-1`). Its `make signoff` (run `signoff-5`) then failed size,
+equiv, gatesim and record, because `make final` did not copy the synthesized
+netlist that the configuration reads. Commit `384ec64` fixes that, and the
+same netlist passes those checks in `signoff-3` and `release-1`, but
+`make signoff` has not yet been run again from a clean checkout.
 
 The design is **not fully signed off**, because one of the project's own
 checks fails. The four-instance column check, timed from the Liberty views,
