@@ -141,5 +141,7 @@ configuration names, and ``make final`` did not, so a build that starts from
 ``384ec64``). The netlist of the clone is identical to the one that passed
 size, equiv and gatesim in ``signoff-3``, ``signoff-4`` and ``release-1``.
 Every other check of ``signoff-5`` passed, drc, ir, slack, lvs and rebuilt
-among them. ``make signoff`` has not yet been run again from a clean
-checkout with the fix.
+among them. Beside it, the own checks passed 7 of 7, the model check
+agreed within 0.34 ps in both modes, and the column check failed the same
+scan enable item as ``column-3``. ``make signoff`` has not yet been run
+again from a clean checkout with the fix.
