@@ -128,7 +128,8 @@ The findings of the first review are listed below.
        instance and 7 ns per pair. The other scan ports are set by R2-3.
      - signoff sdc check
      - the early run on the placed database passes sdc (``early-1``); the
-       column check at hand-off not yet run
+       column check times the chain and scan paths through four instances
+       from the views at SS, TT and FF and passes (``column-4``)
    * - DR-9
      - The size check allows 1.5 x 104,000 synthesized cells, twice the
        estimate, so a design of twice the intended size would pass.

@@ -17,8 +17,9 @@ clocking and floorplan in ``doc/specification.rst``.
 Every figure below names the run that made it (``runs/runs.rst``). The final
 database is that of run ``signoff-3``, built by ``make`` from the flow of
 commit ``589a361``, and its views were written by ``make views`` and are
-committed under ``views/`` (run ``views-3``). Run ``column-3`` is
-``make check-column`` on those views. Bold marks a figure that misses its
+committed under ``views/`` (run ``views-4``; ``views-3`` before the
+reference arrivals were added, with the same timing tables). Run
+``column-4`` is ``make check-column`` on those views. Bold marks a figure that misses its
 limit.
 
 1. Abstract and Pins
@@ -197,6 +198,24 @@ limit                                             at most 350       at most 80
 
 The insertion of the final database at TT and FF was not measured on the
 layout, only in the views above.
+
+Every port budget of the block's SDC counts from one register of its clock:
+the one whose arrival lies nearest the mean arrival of all registers
+(``at_mean_arrival``), at its early arrival for hold and its late arrival
+for setup. Each Liberty view names that register and both arrivals in its
+header, in one ``reference_arrival`` line for each clock, and
+``make check-models`` measures them again on the extracted layout. The
+register lying beside an instance in the cluster must see the clock at the
+reference arrival for the budgets of section 7 to hold. The figures are the
+same in both modes and are listed below.
+
+======  ==============================  ==============================  ==========
+Corner  ``clk`` early / late (ps)       ``reg_clk`` early / late (ps)   Run
+======  ==============================  ==============================  ==========
+SS      219.40 / 256.63                 220.08 / 251.45                 views-4
+TT      167.22 / 194.45                 163.05 / 185.51                 views-4
+FF      138.06 / 158.42                 129.51 / 146.81                 views-4
+======  ==============================  ==============================  ==========
 
 3.2 Phase in shift mode
 -----------------------
@@ -403,59 +422,63 @@ any register, a few gates inside its 625 ps.
 
 ``make check-column`` times the column from the Liberty views in OpenSTA,
 one session for each corner and mode, with the shift-mode views in shift
-mode. The ends of the column carry the budgets above, so they measure each
-side of an instance. The joints between instances are timed with propagated
-clocks, whose equal trees cancel. A view does not say where the register
-that a budget counts from lies in its clock tree, so every item at the ends
-gives up the spread of that clock's tree in the view (``clk`` 77.9 ps at SS
-and 55.5 ps at FF, ``reg_clk`` 36.8 ps and 21.1 ps). The worst slack of each
-group is listed below, over both modes unless a mode is named.
+mode. Both clocks are propagated, so every arc keeps the insertion of its
+own instance and the four equal trees cancel at the joints between
+instances. The far side of the column's ends is clocked by a virtual copy of
+each clock whose latency is the view's reference arrival (section 3.1):
+late for setup and early for hold, at launch and at capture alike. The ends
+carry the budgets above, so each measures one side of an instance against
+its budget. In functional mode ``scan_in`` is bounded by a
+``set_max_delay -ignore_clock_latency``, which the setup arc cannot follow,
+so the largest ``clk`` insertion of the view is taken off that slack. The
+worst slack of each group is listed below, over both modes unless a mode is
+named.
 
-=========================================  =====  ==============  ==============  ==========
-Paths                                      Check  SS (ps)         FF (ps)         Run
-=========================================  =====  ==============  ==============  ==========
-chain joints, 225 endpoints                setup  +9,354.7        +9,591.7        column-3
-chain joints                               hold   +276.4          +157.3          column-3
-chain input side, bottom instance          setup  +3,194.0        +3,307.3        column-3
-chain input side                           hold   +67.1           +37.7           column-3
-chain output side, top instance            setup  +3,011.0        +3,204.8        column-3
-chain output side                          hold   +144.6          +76.2           column-3
-scan joints, shift                         setup  +4,596.7        +4,788.0        column-3
-scan joints, shift                         hold   +5,225.9        +5,098.7        column-3
-scan joints, functional bound              setup  +876.7          +1,068.0        column-3
-scan input side, shift                     setup  +3,283.7        +3,358.8        column-3
-scan input side, shift                     hold   +24.5           +0.5            column-3
-scan input side, functional bound          setup  +989.2          +1,088.0        column-3
-scan output side                           setup  +1,230.0        +1,337.1        column-3
-scan output side                           hold   +5,126.5        +5,064.4        column-3
-scan enable to all four instances, shift   setup  +5,262.1        +5,621.3        column-3
-scan enable to all four instances, shift   hold   +2.6            **-4.3**        column-3
-``scan_enable_out`` of the top instance    setup  +2,198.3        +2,430.1        column-3
-``scan_enable_out`` of the top instance    hold   +609.2          +412.9          column-3
-=========================================  =====  ==============  ==============  ==========
+=========================================  =====  ==========  ==========  ==========  ==========
+Paths                                      Check  SS (ps)     TT (ps)     FF (ps)     Run
+=========================================  =====  ==========  ==========  ==========  ==========
+chain joints, 225 endpoints                setup  +9,354.7    +9,507.0    +9,591.7    column-4
+chain joints                               hold   +276.4      +201.6      +157.3      column-4
+chain input side, bottom instance          setup  +3,198.1    +3,271.2    +3,310.0    column-4
+chain input side                           hold   +71.0       +52.8       +39.7       column-4
+chain output side, top instance            setup  +3,046.3    +3,163.8    +3,224.1    column-4
+chain output side                          hold   +180.1      +129.1      +96.2       column-4
+scan joints, shift                         setup  +4,596.7    +4,720.8    +4,788.0    column-4
+scan joints, shift                         hold   +5,225.9    +5,145.4    +5,098.7    column-4
+scan joints, functional bound              setup  +876.7      +1,000.8    +1,068.0    column-4
+scan input side, shift                     setup  +3,307.8    +3,355.9    +3,383.1    column-4
+scan input side, shift                     hold   +44.5       +25.0       +16.0       column-4
+scan input side, functional bound          setup  +1,067.1    +1,116.3    +1,143.5    column-4
+scan output side                           setup  +1,231.9    +1,310.4    +1,351.6    column-4
+scan output side                           hold   +5,192.8    +5,123.9    +5,088.3    column-4
+scan enable to all four instances, shift   setup  +5,286.3    +5,521.6    +5,645.6    column-4
+scan enable to all four instances, shift   hold   +22.6       +11.8       +11.3       column-4
+``scan_enable_out`` of the top instance    setup  +2,198.3    +2,349.4    +2,430.1    column-4
+``scan_enable_out`` of the top instance    hold   +609.2      +480.8      +412.9      column-4
+=========================================  =====  ==========  ==========  ==========  ==========
 
-The abutment and the functional sessions pass at SS and FF, and so does the
-shift session at SS. The shift session at FF fails on the hold of the scan
-enable into the bottom instance, which reads -4.3 ps after the 55.5 ps
-allowance. TT was not run.
+Every session passes: the abutment and both modes at SS, TT and FF.
 
-The allowance is pessimistic. The same holds were timed on the extracted
-layout with the shift-mode budgets counted from the mean clock arrival and
-the enable left free (run ``probe-1``). The table below compares them.
+The end figures were compared with static timing of the extracted layout at
+FF in shift mode, with the enable left free and the budgets counted from
+the reference register (run ``probe-2``). The table below gives both.
 
-==================================  ===============  ===============  ==============
-Hold at the bottom instance, FF     Views, no        Views, with      Layout
-                                    allowance        allowance
-==================================  ===============  ===============  ==============
-``scan_enable_in``                  +51.2 ps         -4.3 ps          +8.8 ps
-``scan_in``                         +56.0 ps         +0.5 ps          +13.6 ps
-==================================  ===============  ===============  ==============
+=========================================  ==============  ================  ==================
+Bottom or top instance, FF, shift          Column, views   Layout, clock     Layout, clock
+                                                           pins undriven     port on BUFx2
+=========================================  ==============  ================  ==================
+``scan_enable_in`` hold                    +11.3 ps        +11.3 ps          +8.8 ps
+``scan_in`` hold                           +16.0 ps        +16.0 ps          +13.5 ps
+``scan_in`` setup                          +3,383.1 ps     +3,383.1 ps       +3,380.6 ps
+``scan_out`` setup                         +1,351.6 ps     +1,351.7 ps       +1,351.9 ps
+=========================================  ==============  ================  ==================
 
-Read without the allowance, the views give these two holds about 42 ps
-better than the layout. A cluster timed from the views alone must therefore
-keep that margin on the scan inputs at FF, or take the layout figures above.
-The scan enable through a column of four is also timed on the layout itself
-by ``scripts/scan_enable_column.tcl``, at 4,338.5 ps against 6,500 ps (run
+With the clock pins undriven, as the views are written, the column and the
+layout agree within 0.1 ps. The block's own SDC drives the clock ports from
+``BUFx2_ASAP7_75t_L`` like every input, which makes the two holds 2.5 ps
+smaller. The cluster's own clock driver sets that difference. The scan
+enable through a column of four is also timed on the layout itself by
+``scripts/scan_enable_column.tcl``, at 4,338.5 ps against 6,500 ps (run
 ``own-3``).
 
 8. Views and Commands
@@ -503,16 +526,17 @@ slower threshold twins of the same outline. This does not affect
 integration, but the GDS contains RVT cells.
 
 ``make check-models`` holds the Liberty views to static timing of the
-extracted layout, on 1,418 arcs at each corner in functional mode and 1,430
-in shift mode. The largest differences are listed below, against the limit
-of 10 ps.
+extracted layout, on 1,422 arcs at each corner in functional mode and 1,434
+in shift mode, the four reference arrivals of section 3.1 among them. The
+reference arrivals agree within 0.01 ps. The largest differences are listed
+below, against the limit of 10 ps.
 
 ======  ==============  ==============  ==============  ==============  ==========
 Corner  Views, func     Early, func     Views, shift    Early, shift    Run
 ======  ==============  ==============  ==============  ==============  ==========
-SS      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-3
-TT      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-3
-FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-3
+SS      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-4
+TT      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-4
+FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-4
 ======  ==============  ==============  ==============  ==============  ==========
 
 9. Estimates and Open Figures
@@ -525,9 +549,5 @@ estimate. The SRAM power for IR analysis is the specification's 1.2 mW per
 macro and not a measured figure, so the IR drop of section 6.3 is an
 estimate too.
 
-The column check reads the hold of the scan inputs at FF with the whole
-spread of the ``clk`` tree given up, and fails the scan enable by 4.3 ps
-where the layout has +8.8 ps (section 7.2). The views do not yet name the
-clock arrival of the register that each budget counts from. The insertion
-at TT and FF on the layout and the shift-mode phase limits at TT were not
-measured.
+The insertion at TT and FF on the layout and the shift-mode phase limits at
+TT were not measured.

@@ -187,7 +187,7 @@ measure. Each prints its figures and a count of passed and failed checks, and
 each was seen to fail on a bad input. ``make signoff`` runs them on the final
 database and its SPEF beside the sign-off command. They are listed below with
 their results on the final database of run ``signoff-3`` (runs ``own-3``,
-``views-3`` and ``column-3``).
+``views-4`` and ``column-4``).
 
 ======================================  ===============================================  =============================================
 Script                                  Target                                           Result
@@ -209,22 +209,27 @@ Script                                  Target                                  
                                         and a column of four                             and 1,024 at the top of four; failed on a
                                                                                          netlist with a cut scan input
 ``scripts/check_models.tcl``            Liberty views within 10 ps of static timing of   worst 0.34 ps (SS), 0.34 ps (TT), 0.33 ps (FF)
-                                        the extracted layout at SS, TT and FF, in        in both modes; failed on a shift view with
-                                        functional and shift mode                        one arc raised by 20 ps
+                                        the extracted layout at SS, TT and FF, in        in both modes, reference arrivals within
+                                        functional and shift mode, and the reference     0.01 ps; failed on a shift view with one arc
+                                        arrival that each view names                     raised by 20 ps, on one without reference
+                                                                                         lines, on one 20 ps early and on one naming
+                                                                                         another register
 ``scripts/check_lef.tcl``               abstract true of the layout: outline, pins,      6 of 6
                                         keep-out open on M1 to M4, obstructions
 ``scripts/column_check.tcl``            four instances from the abstract abut, M9        abutment 12 of 12 (77 of 77 pins a joint, 47
-                                        straps join, column timed from the views at      of 47 straps); functional timing passes at SS
-                                        SS and FF in both modes                          and FF, shift at SS; **scan enable hold at
-                                                                                         FF in shift -4.3 ps**
+                                        straps join, column timed from the views at      of 47 straps); timing passes at SS, TT and FF
+                                        SS, TT and FF in both modes, far side at the     in both modes, worst hold +11.3 ps (scan
+                                        views' reference arrival                         enable, FF); failed on views without
+                                                                                         reference lines and on a ``clk`` reference
+                                                                                         20 ps early (-8.7 ps)
 ======================================  ===============================================  =============================================
 
-The column check gives up the whole spread of the clock tree in each view at
-the ends of the column, because a view does not say where the register that
-a budget counts from lies in its tree. It fails the scan enable hold at FF
-in shift mode by 4.3 ps, where the extracted layout, timed with the same
-budgets, has +8.8 ps (run ``probe-1``). The item stands in
-``signoff/pending``.
+The column check clocks the far side of the column's ends at the reference
+arrival that each view names, and agrees within 0.1 ps with static timing
+of the extracted layout under the same undriven clock pins (run
+``probe-2``, ``doc/integration.rst`` section 7.2). An earlier version gave
+up the whole spread of the clock tree at the ends instead and failed the
+scan enable hold at FF by 4.3 ps (run ``column-3``).
 
 6. Not Yet Run
 ==============
@@ -233,5 +238,5 @@ The following have not been run on the present design:
 
 - the testbench with ``NORM_CHANNELS`` = 2, whose rate and latency are
   derived only (``doc/specification.rst``, sections 3.2 and 3.3);
-- the column check at TT, and the KLayout deck on the layers below M4 over
-  the whole die (signoff runs it on 36 of 150 windows).
+- the KLayout deck on the layers below M4 over the whole die (signoff runs
+  it on 36 of 150 windows).

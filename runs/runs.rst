@@ -104,6 +104,9 @@ clean-1        9b6cc92      make final, clone    +8.3      0.0         +3.0     
 ci-10          ca1f043      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 27 minutes beside the runs below, empty HOME
 release-1      ca1f043      signoff --release    +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, release run (release-1.rst)
 signoff-5      ca1f043      clean make signoff   +8.3      0.0         +2.7      --        0      7,417.6     FAIL: size, equiv, gatesim, record: no synthesized netlist file (closure-3.rst)
+probe-2        signoff-3    port timing, shift   --        --          --        --        --     --          layout at FF, reference register, clock pins undriven: scan enable hold +11.3 ps (+8.8 on BUFx2)
+views-4        signoff-3    views and checks     --        --          --        --        --     --          reference arrivals in the headers; models 0.34 ps worst, references 0.00 ps (release-2.rst)
+column-4       views-4      column check         --        --          --        --        --     --          7 of 7 sessions pass at SS, TT, FF; worst hold +11.3 ps, scan enable at FF (release-2.rst)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

@@ -406,6 +406,52 @@ foreach clock [all_clocks] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Reference arrival
+# ----------------------------------------------------------------------------
+# The port budgets of the SDC count from the register nearest the clock's
+# mean arrival, early for hold and late for setup. Each model names that
+# register and its arrivals in the header, one line a clock, and the layout
+# gives them again here. Keys are {clock "" reference_arrival early|late}.
+if {[info commands at_mean_arrival] eq ""} {
+  fail "at_mean_arrival is not defined: the $mode SDC does not source it"
+}
+set layout_reference {}
+foreach clock [all_clocks] {
+  set name  [get_full_name [lindex [get_property $clock sources] 0]]
+  set words [at_mean_arrival [get_name $clock]]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    fail "at_mean_arrival gives no reference pin for [get_name $clock]: $words"
+  }
+  set pin  [lindex $words 3]
+  set edge [to_ps [lindex [$clock waveform] 0]]
+  dict set layout [list $name "" reference_arrival early] [expr {[get_property $pin arrival_min_rise] - $edge}]
+  dict set layout [list $name "" reference_arrival late]  [expr {[get_property $pin arrival_max_rise] - $edge}]
+  dict set layout_reference $name [get_full_name $pin]
+}
+
+# The header's lines as arcs of the model, and the registers that they name
+proc read_reference {path model} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set arcs [dict get $model arcs]
+  set pins {}
+  foreach {line clock early late pin} [regexp -all -inline -line \
+      {^\s*reference_arrival (\S+) early (-?[0-9.]+) late (-?[0-9.]+) ps at (\S+)\s*$} $text] {
+    dict set arcs [list $clock "" reference_arrival early] [list {} [list $early]]
+    dict set arcs [list $clock "" reference_arrival late]  [list {} [list $late]]
+    dict set pins $clock $pin
+  }
+  dict set model arcs $arcs
+  dict set model reference $pins
+  return $model
+}
+set model [read_reference $::env(CHECK_LIB) $model]
+if {[llength $early_model]} {
+  set early_model [read_reference $::env(CHECK_EARLY_LIB) $early_model]
+}
+
 # ============================================================================
 # Comparison
 # ============================================================================
@@ -468,6 +514,7 @@ proc compare {name model layout} {
       hold_*            { set kind hold }
       *_edge            { set kind clock_to_output }
       *_clock_tree_path { set kind insertion }
+      reference_arrival { set kind reference }
       default           { set kind $type }
     }
     if {![dict exists $worst_of $kind] || abs($difference) > abs([lindex [dict get $worst_of $kind] 0])} {
@@ -497,6 +544,12 @@ proc compare {name model layout} {
   }
   if {$compared == 0} {
     lappend failures "no arc was compared"
+  }
+  dict for {clock pin} $::layout_reference {
+    set named [expr {[dict exists $model reference $clock] ? [dict get $model reference $clock] : ""}]
+    if {$named ne $pin} {
+      lappend failures "$clock: the model counts its budgets from '$named', the layout from $pin"
+    }
   }
 
   puts "$name: $compared arcs compared, load $::output_load fF"

@@ -18,7 +18,7 @@ COLUMN_LIB_FF        ?= $(COLUMN_VIEWS)/aniso_accumulator_ff.lib
 COLUMN_SHIFT_LIB_SS  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_ss.lib
 COLUMN_SHIFT_LIB_TT  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_tt.lib
 COLUMN_SHIFT_LIB_FF  ?= $(COLUMN_VIEWS)/aniso_accumulator_shift_ff.lib
-COLUMN_CORNERS       ?= SS FF
+COLUMN_CORNERS       ?= SS TT FF
 COLUMN_MODES         ?= func shift
 
 .PHONY: check-column

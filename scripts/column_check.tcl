@@ -414,13 +414,17 @@ if {[llength [get_lib_cells -quiet */aniso_accumulator]] != 2} {
   verdict 0 "the early companion holds the cell aniso_accumulator"
   finish
 }
-
 # ----------------------------------------------------------------------------
-# Insertion of each clock in the view
+# Insertion and reference arrival of each clock in the view
 # ----------------------------------------------------------------------------
-# OpenSTA takes the clock tree paths out of the view's arcs under ideal
-# clocks, so that every instance's registers see the edge at its pin. Without
-# them the column's ends would be timed from the pins and not the registers.
+# The arcs count from the instance's clock pin and carry its tree, so the
+# clocks are propagated throughout and the four equal trees cancel at every
+# joint. The block's port budgets count from the register nearest the mean
+# clock arrival, early for hold and late for setup, which each view names in
+# its header (check-models measures it on the layout). The far side of the
+# column's ends is clocked there: a virtual clock with that latency, as the
+# cluster tree balanced on the view's reference arrival gives the registers
+# beside the column.
 set file [open $lib]
 set text [read $file]
 close $file
@@ -446,50 +450,61 @@ foreach clock {clk reg_clk} {
     lassign $figures rise_min rise_max fall_min fall_max
     puts [format "insertion_%s_ps: %.1f to %.1f" $clock $rise_min $rise_max]
     set insertion($clock) [list $rise_min $rise_max]
-    set spread($clock) [expr {max($rise_max - $rise_min, $fall_max - $fall_min)}]
-    puts [format "tree_spread_%s_ps: %.1f" $clock $spread($clock)]
   }
   verdict [expr {[llength $figures] == 4}] \
     "the view gives the insertion of $clock (min and max clock tree paths, rise and fall)"
 }
-if {[array size insertion] != 2} {
+
+proc header_reference {view} {
+  set file [open $view]
+  set header [read $file 4000]
+  close $file
+  set found {}
+  foreach {line clock early late pin} [regexp -all -inline -line \
+      {^\s*reference_arrival (\S+) early (-?[0-9.]+) late (-?[0-9.]+) ps at (\S+)\s*$} $header] {
+    dict set found $clock [list $early $late $pin]
+  }
+  return $found
+}
+set reference [header_reference $lib]
+set early_reference [header_reference $early_lib]
+foreach clock {clk reg_clk} {
+  set named [dict exists $reference $clock]
+  verdict [expr {$named && [dict exists $early_reference $clock]
+                 && [dict get $reference $clock] eq [dict get $early_reference $clock]}] \
+    "the view and its early companion name one reference arrival of $clock[expr {$named ? [format \
+      " (early %.2f, late %.2f ps at %s)" {*}[dict get $reference $clock]] : ""}]"
+}
+if {[array size insertion] != 2 || [dict size $reference] < 2} {
   finish
 }
 
 read_verilog $netlist
 link_design aniso_column
 read_sdc $sdc
+foreach clock {clk reg_clk} {
+  if {[llength [get_clocks -quiet ${clock}_ref]] != 1} {
+    verdict 0 "the column constraints define the virtual clock ${clock}_ref"
+    finish
+  }
+}
+set_propagated_clock [get_clocks {clk reg_clk}]
+
+# The far side's clock of one analysis: the late arrival for setup and the
+# early one for hold, at launch and at capture alike, as in the block's SDC
+proc far_side {delay} {
+  foreach clock {clk reg_clk} {
+    lassign [dict get $::reference $clock] early late
+    set_clock_latency [expr {$delay eq "max" ? $late : $early}] [get_clocks ${clock}_ref]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Worst path to a group of endpoints
 # ----------------------------------------------------------------------------
 # Every endpoint must be timed, so a missing arc in the view fails the group.
-# An allowance is taken off the slack where OpenSTA leaves a clock tree path
-# in the view's arc.
-#
-# Under ideal clocks OpenSTA moves an instance's clock pin by the view's min
-# or max clock tree path, and at a capturing instance it takes the one that
-# flatters the check, while the block's port budgets count from the mean
-# arrival at its registers, which lies between the two. A path that starts or ends at an instance's registers
-# therefore also gives up the spread of that clock's tree, so that no figure
-# is better than the budget. Paths from port to port, and the joints under
-# propagated clocks, carry no such allowance.
 set worst(max) ""
 set worst(min) ""
-set tree_spread [array get spread]
-
-proc tree_allowance {path} {
-  set clock ""
-  if {![[get_property $path endpoint] is_top_level_port]} {
-    set clock [get_property $path endpoint_clock]
-  } elseif {![[get_property $path startpoint] is_top_level_port]} {
-    set clock [get_property $path startpoint_clock]
-  }
-  if {$clock eq "" || $clock eq "NULL" || ![dict exists $::tree_spread [get_name $clock]]} {
-    return 0.0
-  }
-  return [dict get $::tree_spread [get_name $clock]]
-}
 
 proc endpoint_group {label endpoints delay {allowance 0}} {
   set count [llength $endpoints]
@@ -502,15 +517,12 @@ proc endpoint_group {label endpoints delay {allowance 0}} {
   set timed {}
   set worst ""
   set slack ""
-  set spread 0.0
   foreach path $paths {
     dict set timed [get_full_name [get_property $path endpoint]] 1
-    set path_spread [expr {$::tree_spread eq "" ? 0.0 : [tree_allowance $path]}]
-    set path_slack [expr {[get_property $path slack] - $allowance - $path_spread}]
+    set path_slack [expr {[get_property $path slack] - $allowance}]
     if {$worst eq "" || $path_slack < $slack} {
       set worst  $path
       set slack  $path_slack
-      set spread $path_spread
     }
   }
   if {$worst eq ""} {
@@ -525,65 +537,60 @@ proc endpoint_group {label endpoints delay {allowance 0}} {
   }
   puts [format "%s_%s_slack_ps: %.1f" [string map {" " _ "," ""} $label] \
     [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
-  set note [expr {$spread > 0 ? [format " after %.1f ps of tree spread" $spread] : ""}]
+  set note [expr {$allowance > 0 ? [format " after %.1f ps of insertion" $allowance] : ""}]
   verdict [expr {[dict size $timed] == $count && $slack >= 0}] \
     [format "%s, %s: %d of %d endpoints timed, worst slack %+.1f ps%s, %s to %s" $label \
       [expr {$delay eq "max" ? "setup" : "hold"}] [dict size $timed] $count $slack $note $from $to]
 }
 
 # ----------------------------------------------------------------------------
-# Ends of the column, ideal clocks
+# Ends of the column and joints between instances
 # ----------------------------------------------------------------------------
-# The ends carry the block's external delays, so with each instance's
-# registers at the edge they measure one side of an instance against its
-# budget. In functional mode scan_in has a set_max_delay bound without clock
-# latency, under which OpenSTA keeps the clock tree path in the setup arc, so
-# the largest clk insertion of the view is taken off its slack instead.
+# The ends carry the block's external delays, so each measures one side of an
+# instance against its budget. In functional mode scan_in has a set_max_delay
+# bound with -ignore_clock_latency, which the view's setup arc cannot follow,
+# since it already takes the insertion to the register off: the largest clk
+# insertion of the view is taken off that slack instead.
 set bound_allowance [expr {$mode eq "func" ? [lindex $insertion(clk) 1] : 0}]
-foreach delay {max min} {
-  endpoint_group "chain input side" [get_pins u0/chain_in_*] $delay
-  endpoint_group "chain output side" [get_ports chain_out_*] $delay
-  endpoint_group "scan output side" [get_ports scan_out] $delay
-}
-endpoint_group "scan input side" [get_pins u0/scan_in] max $bound_allowance
-if {$mode eq "shift"} {
-  endpoint_group "scan input side" [get_pins u0/scan_in] min
-  set enables [get_pins {u0/scan_enable_in u1/scan_enable_in u2/scan_enable_in u3/scan_enable_in}]
-  foreach delay {max min} {
-    endpoint_group "scan enable" $enables $delay
-    endpoint_group "scan enable output" [get_ports scan_enable_out] $delay
-  }
-} else {
-  puts "scan enable: held at 0 in this mode"
-}
-set ideal_setup [sta::worst_slack -max]
-set ideal_hold  [sta::worst_slack -min]
-
-# ----------------------------------------------------------------------------
-# Joints between instances, propagated clocks
-# ----------------------------------------------------------------------------
-# Under ideal clocks OpenSTA takes the late tree out of the launch and the
-# early tree out of the capture, which flatters a joint by the tree's spread.
-# With the clocks propagated, the four equal trees cancel exactly.
-set_propagated_clock [all_clocks]
-set tree_spread {}
 set joint_chain [get_pins {u1/chain_in_* u2/chain_in_* u3/chain_in_*}]
 set joint_scan  [get_pins {u1/scan_in u2/scan_in u3/scan_in}]
 foreach delay {max min} {
+  far_side $delay
+  puts [format "far side at %s: clk %.2f ps, reg_clk %.2f ps" [expr {$delay eq "max" ? "setup" : "hold"}] \
+    [lindex [dict get $reference clk] [expr {$delay eq "max" ? 1 : 0}]] \
+    [lindex [dict get $reference reg_clk] [expr {$delay eq "max" ? 1 : 0}]]]
+  endpoint_group "chain input side" [get_pins u0/chain_in_*] $delay
+  endpoint_group "chain output side" [get_ports chain_out_*] $delay
+  endpoint_group "scan output side" [get_ports scan_out] $delay
+  if {$delay eq "max"} {
+    endpoint_group "scan input side" [get_pins u0/scan_in] max $bound_allowance
+  } elseif {$mode eq "shift"} {
+    endpoint_group "scan input side" [get_pins u0/scan_in] min
+  }
+  if {$mode eq "shift"} {
+    set enables [get_pins {u0/scan_enable_in u1/scan_enable_in u2/scan_enable_in u3/scan_enable_in}]
+    endpoint_group "scan enable" $enables $delay
+    endpoint_group "scan enable output" [get_ports scan_enable_out] $delay
+  }
   endpoint_group "chain joints" $joint_chain $delay
+  if {$delay eq "max" || $mode eq "shift"} {
+    endpoint_group "scan joints" $joint_scan $delay
+  }
 }
-endpoint_group "scan joints" $joint_scan max
-if {$mode eq "shift"} {
-  endpoint_group "scan joints" $joint_scan min
-} else {
-  puts "scan joints, hold: not timed, since each joint crosses from reg_clk into clk in this mode"
+if {$mode ne "shift"} {
+  puts "scan enable: held at 0 in this mode"
+  puts "scan input side and scan joints, hold: not timed, since each scan_in is a crossing from reg_clk into clk in this mode"
 }
 
 # ----------------------------------------------------------------------------
 # Whole column
 # ----------------------------------------------------------------------------
-set setup_slack [expr {min($ideal_setup, $worst(max))}]
-set hold_slack  [expr {min($ideal_hold, $worst(min))}]
+# The whole column under each analysis's far side, so that no constrained
+# path escapes the groups above
+far_side max
+set setup_slack [expr {min([sta::worst_slack -max], $worst(max))}]
+far_side min
+set hold_slack  [expr {min([sta::worst_slack -min], $worst(min))}]
 puts [format "column_setup_slack_ps: %.1f" $setup_slack]
 puts [format "column_hold_slack_ps: %.1f" $hold_slack]
 verdict [expr {$setup_slack >= 0 && $hold_slack >= 0}] \

@@ -285,6 +285,31 @@ foreach arc $arcs {
 }
 
 # ----------------------------------------------------------------------------
+# Reference arrival of each clock
+# ----------------------------------------------------------------------------
+# The block's SDC counts every port budget from the register whose clock
+# arrival lies nearest the mean (at_mean_arrival), early for hold and late for
+# setup. The arcs above count from the clock pin, so a chip that places the
+# block needs that arrival to time the far side of each port against the same
+# budget. It is written in the header, one line a clock, and check-models
+# measures it again on the layout. The procedure comes with the SDC.
+if {[info commands at_mean_arrival] eq ""} {
+  error "at_mean_arrival is not defined: [file tail $sdc_source] does not source it"
+}
+set reference_lines {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    error "at_mean_arrival gives no reference pin for $clock: $words"
+  }
+  set pin [lindex $words 3]
+  set early [expr {[get_property $pin arrival_min_rise] - [to_ps [edge_time $clock rise]]}]
+  set late  [expr {[get_property $pin arrival_max_rise] - [to_ps [edge_time $clock rise]]}]
+  lappend reference_lines [format "reference_arrival %s early %.2f late %.2f ps at %s" \
+    $clock $early $late [get_full_name $pin]]
+}
+
+# ----------------------------------------------------------------------------
 # Liberty files
 # ----------------------------------------------------------------------------
 # The macro's area is its outline
@@ -316,6 +341,11 @@ proc write_model {target lines library note} {
   foreach line $::mode_note {
     puts $file "   $line"
   }
+  puts $file "   Port budgets count from the clock arrival at the register nearest the"
+  puts $file "   mean (at_mean_arrival of the SDC), early for hold and late for setup:"
+  foreach line $::reference_lines {
+    puts $file "   $line"
+  }
   puts $file "   $note */"
   set skip 0
   foreach line $lines {
@@ -345,8 +375,7 @@ proc write_model {target lines library note} {
   close $file
 }
 
-# The functional header is kept word for word, so that the committed views
-# rebuild unchanged
+# The header names the mode, which the column check reads
 if {$mode eq "func"} {
   set mode_note {
     "Functional mode, propagated clock tree, clock pins undriven, 5% OCV"
