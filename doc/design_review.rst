@@ -248,8 +248,8 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
      - serious
      - The whole run is made on the final database of ``make final``, with
        no iteration cap and no scratch copy.
-     - runs ``signoff-3``, ``clean-1``, ``signoff-5``, ``release-1``
-     - ``signoff-3`` and ``release-1`` pass on the final database that ``make final`` built from an empty ``build/`` at commit ``589a361``; a clean clone rebuilt it byte for byte (``clean-1``), and its ``make signoff`` (``signoff-5``) failed only for want of the synthesized netlist file, fixed in ``384ec64`` and not yet run again
+     - runs ``signoff-3``, ``clean-1``, ``signoff-5``, ``release-1``, ``signoff-7``, ``release-2``
+     - ``make signoff`` from a clone of commit ``a37a25a`` with an empty ``build/`` (``signoff-7``) built the final database and gave SIGNOFF PASS, and every own check passed on it; the release run on that database (``release-2``) gave SIGNOFF PASS. Before that, ``signoff-5`` had failed for want of the synthesized netlist file (fixed in ``384ec64``)
    * - R3-2
      - Setup at global route fell by 32 ps when the port buffers were added,
        to -26.9 ps on a path from ``u_bank0.stage2_bypass_q`` into the

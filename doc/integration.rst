@@ -19,8 +19,12 @@ database is that of run ``signoff-3``, built by ``make`` from the flow of
 commit ``589a361``, and its views were written by ``make views`` and are
 committed under ``views/`` (run ``views-4``; ``views-3`` before the
 reference arrivals were added, with the same timing tables). Run
-``column-4`` is ``make check-column`` on those views. Bold marks a figure that misses its
-limit.
+``column-4`` is ``make check-column`` on those views. A clone of commit
+``a37a25a`` with an empty ``build/`` rebuilt the database and the views in
+``make signoff`` (run ``signoff-7``): the rebuilt views equal the committed
+ones, and the model check (``views-5``) and the column check
+(``column-5``) gave the figures below again. Bold marks a figure that
+misses its limit.
 
 1. Abstract and Pins
 ====================

@@ -164,8 +164,8 @@ Check         What it runs                                                      
 ============  ================================================================  ======================
 bench         all twelve runs on the RTL with Verilator, each must end in       passes (bench-2)
               ``BENCH PASS``
-gatesim       all twelve runs on the synthesized and the final netlist, from    not yet run
-              random and all-ones starting states
+gatesim       all twelve runs on the synthesized and the final netlist, from    passes, 24 of 24
+              random and all-ones starting states                               (signoff-7)
 coverage      line and branch coverage of the RTL over all runs                 passes, 99.56% and
                                                                                 99.56% (coverage-1)
 mutants       single-bit mutants of the RTL, which the runs must catch          passes, 29 of 30 and
@@ -187,7 +187,9 @@ measure. Each prints its figures and a count of passed and failed checks, and
 each was seen to fail on a bad input. ``make signoff`` runs them on the final
 database and its SPEF beside the sign-off command. They are listed below with
 their results on the final database of run ``signoff-3`` (runs ``own-3``,
-``views-4`` and ``column-4``).
+``views-4`` and ``column-4``). The clean clone's ``make signoff`` at commit
+``a37a25a`` (run ``signoff-7``) gave the same results on the database that
+it rebuilt (runs ``own-4``, ``views-5`` and ``column-5``).
 
 ======================================  ===============================================  =============================================
 Script                                  Target                                           Result

@@ -107,6 +107,13 @@ signoff-5      ca1f043      clean make signoff   +8.3      0.0         +2.7     
 probe-2        signoff-3    port timing, shift   --        --          --        --        --     --          layout at FF, reference register, clock pins undriven: scan enable hold +11.3 ps (+8.8 on BUFx2)
 views-4        signoff-3    views and checks     --        --          --        --        --     --          reference arrivals in the headers; models 0.34 ps worst, references 0.00 ps (release-2.rst)
 column-4       views-4      column check         --        --          --        --        --     --          7 of 7 sessions pass at SS, TT, FF; worst hold +11.3 ps, scan enable at FF (release-2.rst)
+signoff-6      c89d814      clean make signoff   --        --          --        --        --     --          stopped in detailed route (iteration 2) by a stop of the machine; no verdict
+ci-11          a37a25a      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 13 minutes, empty HOME, beside signoff-7
+signoff-7      a37a25a      clean make signoff   +8.3      0.0         +2.7      --        0      7,417.6     PASS: 29 passed (lock not applicable in the clone); own checks pass (release-2.rst)
+own-4          signoff-7    own checks           --        --          --        --        --     --          7 of 7 pass, figures equal to own-3's: clk 251.4 to 290.5 ps, skew 39.2; SLVT 11.12%
+views-5        signoff-7    views and checks     --        --          --        --        --     --          rebuilt views equal the committed (13 of 13); models 0.34 ps worst; lef 6 of 6
+column-5       views-5      column check         --        --          --        --        --     --          7 of 7 sessions pass, figures equal to column-4's; worst hold +11.3 ps
+release-2      a37a25a      signoff --release    +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, lock compared, on signoff-7's database (release-2.rst)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
