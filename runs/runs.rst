@@ -114,6 +114,7 @@ own-4          signoff-7    own checks           --        --          --       
 views-5        signoff-7    views and checks     --        --          --        --        --     --          rebuilt views equal the committed (13 of 13); models 0.34 ps worst; lef 6 of 6
 column-5       views-5      column check         --        --          --        --        --     --          7 of 7 sessions pass, figures equal to column-4's; worst hold +11.3 ps
 release-2      a37a25a      signoff --release    +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, lock compared, on signoff-7's database (release-2.rst)
+ci-12          09fa1a5      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 9 minutes, empty HOME (records only changed since ci-11)
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
