@@ -11,13 +11,14 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include scripts/column.mk
+include eco/eco.mk
 
 .PHONY: ci test unit bench early signoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench unit place early flow-check check-utilization check-scan-enable
+ci: bench eco-bench unit place early flow-check check-utilization check-scan-enable
 
 test: ci
 
@@ -47,26 +48,35 @@ FINAL_CHECKS = CLOCK_CHECK_DB=$(FINAL_DB) SLVT_CHECK_DB=$(FINAL_DB) \
                SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) HOLD_CHECK_DB=$(FINAL_DB) \
                CHECK_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef
 
-# The views come first, since the run holds the committed ones to them. The
-# own checks and the model check read only the final database and the views,
-# so they run beside the sign-off run, each into its own log.
+# Release 1.0 is built and signed off first, then ECO 1 on its database
+# (release 1.1). The views come first, since each run holds the committed
+# ones to them. The own checks and the model check read only a final
+# database and its views, so they run beside that database's sign-off run,
+# each into its own log.
 SIGNOFF_LOGS = build/signoff/logs
 
-signoff: final
+signoff: final eco
 	$(MAKE) --no-print-directory -j2 views
+	$(MAKE) --no-print-directory eco-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory check-models > $(SIGNOFF_LOGS)/check-models.log 2>&1 & models=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS); \
 	verdict=$$?; \
 	wait $$own || verdict=1; \
-	grep -v -e "STA-1111" $(SIGNOFF_LOGS)/own-checks.log; \
 	wait $$models || verdict=1; \
-	cat $(SIGNOFF_LOGS)/check-models.log; \
-	for check in check-lef check-column; do \
-	  $(MAKE) --no-print-directory $$check || verdict=1; \
+	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory eco-check-models > $(SIGNOFF_LOGS)/eco-check-models.log 2>&1 & models=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || verdict=1; \
+	wait $$own || verdict=1; \
+	wait $$models || verdict=1; \
+	for log in own-checks check-models eco-own-checks eco-check-models; do \
+	  echo "---- $$log"; grep -v -e "STA-1111" $(SIGNOFF_LOGS)/$$log.log; \
+	done; \
+	for check in check-lef check-column eco-check-lef eco-check-column; do \
+	  echo "---- $$check"; $(MAKE) --no-print-directory $$check || verdict=1; \
 	done; \
 	exit $$verdict
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column
+	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column build/eco

@@ -235,7 +235,8 @@ probe that arrives in the two cycles after its request      dropped in the bank,
 completes in its bank (DR-5)
 ==========================================================  ==========================================
 
-Several errors in one cycle add their number to the counter.
+Several errors in one cycle add their number to the counter. From release 1.1,
+ERROR_INFO also records the first error after it was cleared (section 5.5).
 
 3.5 Requests that meet on one slot or resource
 ----------------------------------------------
@@ -350,9 +351,56 @@ Addr     Name         Acc   Reset      Bits
 0x07     CONFLICTS    RW    0          cycles in which a probe port was held by a bank conflict
 0x08     STALLS       RW    0          cycles with ``texel_valid`` high and ``texel_ready`` low
 0x09     ERRORS       RW    0          protocol errors (section 3.4)
+0x0A     ERROR_INFO   RW    0          first protocol error since the last clear (section 5.5)
 =======  ===========  ====  =========  ======================================================
 
 Unused bits read as zero. Counters are 32 bits and wrap. A write to a counter
 loads the write data, and an event in the cycle of that write is not counted.
 Descriptors and probes dropped as protocol errors still count in DESCRIPTORS
 and PROBES, since they were accepted at the pins.
+
+ERROR_INFO exists from release 1.1. In release 1.0, address 0x0A is unlisted.
+
+5.5 First error register
+------------------------
+
+ERROR_INFO records the first protocol error of section 3.4 after the register
+was last cleared, so that software can tell which error occurred. Its fields
+are listed below.
+
+======  =======  ==========================================================
+Bits    Field    Meaning
+======  =======  ==========================================================
+[0]     valid    set by the first protocol error while the register is clear
+[2:1]   case     row of the table in section 3.4, counted from 0 in its order
+[13:8]  slot     slot of the descriptor or probe in error
+others  --       read as zero
+======  =======  ==========================================================
+
+The cases are numbered as follows.
+
+====  ====================================================================
+Case  Protocol error
+====  ====================================================================
+0     descriptor for a slot that is free, initializing or busy
+1     descriptor with a count of 0 or above 16
+2     probe for a slot that is free or credited
+3     probe that arrives in the two cycles after its request completes
+====  ====================================================================
+
+While valid is set, later errors leave the register unchanged, and ERRORS
+still counts each of them. A write of any value clears the register. An error
+in the cycle of that write is not captured, in the same way as a counter does
+not count an event in the cycle of its write. A compute reset clears the
+register with the other registers.
+
+An error belongs to the cycle in which ERRORS counts it. A descriptor error is
+counted one cycle after the descriptor was accepted at the pins, a probe for a
+free or credited slot in the cycle in which the steering drops it from the
+head of its port, and a late probe in its bank's P2 stage (specification,
+sections 4.2, 4.3 and 4.6).
+
+When several errors occur in one cycle, the register takes the one with the
+lowest case number, and of those the one with the lowest slot. A descriptor
+whose slot is not credited and whose count is also out of range is a case 0
+error. All errors of the cycle still add to ERRORS.

@@ -48,7 +48,7 @@ Module                     Function
 ``normalizer``             reciprocal, division, rounding to FP16, ``NORM_CHANNELS`` lanes
 ``texel_output``           texel output register and seven-entry store, eight entries in all
 ``register_chain``         chain registers, strap decode, four-phase handshake
-``register_file``          control, slot limit, status and event counters
+``register_file``          control, slot limit, status, event counters, first error
 ``sram_2port_32x46``       wrapper of the ``fakeregfile_32x46`` macro
 ``clock_gate``             wrapper of the ICG cell
 ``synchronizer``           two-stage synchronizer
@@ -522,6 +522,14 @@ live in the completion queue. The count of initializing and busy slots (STATUS
 bits 6:0) follows the same events. The unit also detects the descriptor errors
 of ``doc/interface.rst``, section 3.4, while the descriptor is in the skid
 register, one cycle after it was accepted at the pins.
+
+From release 1.1 the unit also picks the first error of each cycle for
+ERROR_INFO (``doc/interface.rst``, section 5.5). It takes the lowest case
+number of that section, and of those the lowest slot. The slot of a late probe
+is its bank's completion address with ``slot[0]`` set to the bank. The
+register file registers that choice like a counter event, one cycle before it
+is captured, so the register drops the errors of a write's cycle exactly as
+the counters drop events.
 
 4.7 Texel output and the normalizer's room rule
 -----------------------------------------------
