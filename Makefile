@@ -13,7 +13,7 @@ include scripts/checks.mk
 include scripts/column.mk
 include eco/eco.mk
 
-.PHONY: ci test unit bench early signoff clean
+.PHONY: ci test unit bench early signoff pictures clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -73,10 +73,26 @@ signoff: final eco
 	for log in own-checks check-models eco-own-checks eco-check-models; do \
 	  echo "---- $$log"; grep -v -e "STA-1111" $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
-	for check in check-lef check-column eco-check-lef eco-check-column; do \
+	for check in check-lef check-column eco-check-lef eco-check-column ir-sram eco-ir-sram pictures; do \
 	  echo "---- $$check"; $(MAKE) --no-print-directory $$check || verdict=1; \
 	done; \
 	exit $$verdict
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# Release 1.0's final database, and the ECO database with its new cells marked
+PICTURES = build/pictures
+
+pictures:
+	@mkdir -p $(PICTURES)
+	PICTURE_DB=$(FINAL_DB) PICTURE_DIR=$(PICTURES)/release-1.0 \
+	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/release-1.0.log 2>&1 || { tail -5 $(PICTURES)/release-1.0.log; exit 1; }
+	PICTURE_DB=$(ECO_FINAL_DB) PICTURE_DIR=$(PICTURES)/release-1.1 PICTURE_MARK="eco1_* u_register_file.error_*" \
+	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/release-1.1.log 2>&1 || { tail -5 $(PICTURES)/release-1.1.log; exit 1; }
+	@grep -h "^layout_pictures: " $(PICTURES)/release-1.1.log
+	python3 scripts/mark_cells.py $(PICTURES)/release-1.1/placement.png $(PICTURES)/release-1.1/marked.txt \
+	  $(PICTURES)/release-1.1/marked.png
 
 clean:
 	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column build/eco

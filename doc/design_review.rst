@@ -293,3 +293,60 @@ flow through ``grt-5``) are listed below. Runs are those of the run table.
        (``runs/placement.png``).
      - run ``signoff-3``
      - ``runs/placement.png`` from the final database
+
+4. Review of Release 1.0
+========================
+
+The findings of a review of release 1.0 (commit ``a37a25a``) and of a
+``make signoff`` of a clean checkout of it are listed below. Release 1.0
+stays as it was, and the fixes are in release 1.1 and in the project's own
+analyses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R4-1
+     - The power check puts 56.41 mW of the 64.60 mW in the ten SRAMs, about
+       5.6 mW each, while the integration notes say that the IR analysis
+       counts each SRAM at the specification's 1.2 mW. Integration cannot
+       tell which figure the grid was sized for, or what the drop would be
+       at the Liberty power.
+     - minor
+     - An own analysis (``scripts/ir_sram_power.tcl``, ``make ir-sram``)
+       solves both rails with each SRAM at 1.2 mW, at its Liberty power on
+       the workload and at both added. It shows that the sign-off IR check
+       already gives each SRAM its Liberty power plus the 1.2 mW, so the
+       signed-off drop is the highest of the three. The grid was sized for
+       1.7 mA per SRAM, which is the 1.2 mW. The integration notes give all
+       three figures.
+     - ``make ir-sram``, runs ``ir-1`` and ``ir-2``
+     - IR_SRAM_STATUS
+   * - R4-2
+     - The README's routed picture is of ``signoff-3``'s database, not of
+       the released one.
+     - minor
+     - ``scripts/layout_pictures.tcl`` draws the routed and placement
+       pictures of a named database, and ``scripts/mark_cells.py`` marks
+       cells on one. ``make pictures`` draws release 1.0's final database
+       and the ECO database with its new cells marked.
+     - ``make pictures``
+     - PICTURES_STATUS
+   * - R4-3
+     - The worst setup path at SS (+8.3 ps, ``u_probe_port0.head_q[74]`` to
+       ``u_bank0.stage1_color_q[51]``) spends about 350 ps in a serial string
+       of eleven ``load_slew`` and ``wire`` BUFx4f buffers after
+       ``_63808_``, each driving five to seven loads, rather than in a
+       balanced fanout tree.
+     - observation
+     - None in release 1.0 or release 1.1, which keep the routed database.
+       It is the first thing to change when the block is next implemented,
+       as the run record ``runs/eco-1.rst`` notes.
+     - run ``signoff-7``
+     - open, for the next implementation

@@ -370,9 +370,10 @@ straps alone.
 
 The limit is 3% per rail at SS. The sign-off IR check is static and names no
 supply sources, so it treats every M9 strap pin as an ideal source and the
-figure is the block's own drop from its M9 pins to its cells. Each SRAM is
-assumed to draw the specification's 1.2 mW, because its only view is
-typical. The cluster's own grid drop to the M9 pins comes on top and must
+figure is the block's own drop from its M9 pins to its cells. Each SRAM draws
+its Liberty power on the workload, about 4.44 mW, and the sign-off adds the
+specification's 1.2 mW per macro (``macro_mw``) to it, so it counts 5.64 mW
+per SRAM. The cluster's own grid drop to the M9 pins comes on top and must
 fit in the cluster's share of the supply budget. The figures of the final
 database are listed below, with those of earlier grids for comparison.
 
@@ -381,14 +382,35 @@ Figure                      ``VDD``                      ``VSS``                
 ==========================  ===========================  ===========================  ==========
 two cuts a level            **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
 14 cuts, single V5 cut      2.88% (18.2 mV)              2.74% (17.2 mV)              signoff-2
-14 cuts at every level      1.25% (7.9 mV)               1.16% (7.3 mV)               signoff-3
+14 cuts at every level      1.25% (7.9 mV)               1.16% (7.3 mV)               signoff-7
 ==========================  ===========================  ===========================  ==========
 
-The worst ``VDD`` drop of ``signoff-3`` lies at the meta SRAM of bank 0
+The worst ``VDD`` drop of ``signoff-7`` lies at the meta SRAM of bank 0
 (``u_bank0.u_meta_sram``) and the worst ``VSS`` drop at an SRAM clock
-buffer of the south row. The figure rests on the SRAM power estimate and is
-an estimate itself. Power on the workload at SS is 64.60 mW, of which
-56.41 mW is the SRAM estimate (run ``signoff-3``).
+buffer of the south row. Power on the workload at SS is 64.60 mW, of which
+56.41 mW is in the SRAMs: 44.41 mW of Liberty power and 12 mW added by the
+sign-off (run ``signoff-7``).
+
+The grid was sized for the specification's figure, 1.7 mA per SRAM
+(``flow/scripts/power_grid.tcl``). ``make ir-sram`` solves both rails of the
+final database again with each SRAM at 1.2 mW, at its Liberty power alone
+and at both added, with the standard cells on the workload activity of the
+sign-off run. The last case reproduces the sign-off figures, so the
+signed-off drop is the highest of the three. The figures of release 1.0's
+database are listed below (run ``ir-1``).
+
+==========================  ===========================  ===========================
+Power of each SRAM          ``VDD``                      ``VSS``
+==========================  ===========================  ===========================
+1.2 mW, specification       0.84% (5.31 mV)                 1.16% (7.33 mV)
+4.44 mW, Liberty            0.98% (6.18 mV)                  1.16% (7.33 mV)
+5.64 mW, both (sign-off)    1.25% (7.85 mV)                  1.16% (7.33 mV)
+==========================  ===========================  ===========================
+
+With the SRAMs at 1.2 mW the worst ``VDD`` drop moves from the meta SRAMs to
+a standard-cell row beside the south SRAM row. The ``VSS`` figure is set by an SRAM
+clock buffer at every SRAM power. Every figure rests on the SRAM power
+estimate and is an estimate itself.
 
 7. Port Timing
 ==============

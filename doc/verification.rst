@@ -111,6 +111,61 @@ and ``random`` seed 1 were testbench faults (an untruncated random weight and
 an extra probe sent on the other port before its request completed), and are
 described in ``runs/bench-1.rst``.
 
+2.3 Release 1.1
+---------------
+
+Release 1.1 adds the first error register ERROR_INFO (``doc/interface.rst``,
+section 5.5). Its RTL, model and testbench are patches in ``eco/patches/``
+that ``make eco-src`` applies to copies under ``build/eco/src``, so the files
+above stay those of release 1.0. The patched model has a class for the
+register, which takes the errors of each ``clk`` cycle and picks the lowest
+case and then the lowest slot. The testbench places each error that it
+provokes at the pins in the cycle in which ERRORS counts it, one cycle after
+the transfer for a descriptor or a stray probe and three cycles after it for
+a late probe.
+
+Every counter check of every run then also reads ERROR_INFO. Its unused bits
+must be zero, and its value must be one of the errors since the last clear,
+or zero without one. The ``protocol`` run goes on into the directed part
+below, where every read must equal the model exactly. The part was added to
+``protocol`` rather than run alone, because the sign-off allows at most
+twelve runs.
+
+- Each case alone with its slot: descriptors for a free, an initializing and
+  a busy slot, counts 0 and above 16, probes for a free and a credited slot,
+  and a late probe.
+- Later errors of every case on lower slots leave a capture unchanged, while
+  ERRORS counts them.
+- Two and three errors in one cycle: stray probes on both ports, a descriptor
+  error beside stray probes with lower slots, late probes on both banks with
+  either bank holding the lower slot, and a third error beside them.
+- The clearing write: the cycle in which a write takes effect is measured
+  twice on ERRORS, with one dropped probe a cycle around a write of that
+  counter. An error in that cycle is not captured and one in the next cycle
+  is, including a stream of errors from six cycles before the write to six
+  after it.
+- Writes of random data, zero and all ones clear the register.
+- A compute reset in traffic with errors in flight clears the register. A
+  write and a read in the first cycle after the reset, with errors from that
+  cycle on, give the model's values.
+
+The registers run reads ERROR_INFO as zero after a write of all ones, and its
+test of unlisted addresses moved from ``10 + strap`` to ``11 + strap``. In
+run ``eco-bench-1`` all twelve runs pass, with the same figures as release
+1.0, and the mutants of the patched RTL are caught 30 of 30 (one more proved
+equivalent) and 20 of 20, with line and branch coverage of 99.60% and
+99.59%. Each fault below was put into a copy of the model or testbench and
+made the directed part fail, in trials in which it still ran alone: priority of the cases reversed, slot order
+reversed, errors of the write's cycle captured, later errors overwriting the
+capture, the higher slot expected for two late probes, the write timing one
+cycle late, the slot field one bit higher, and the descriptor rule reversed.
+
+Some cases are not covered. A probe exactly three cycles after the last probe
+of its request is not provoked, and neither are two stray probes of one bank
+in one cycle. Outside the directed part, a read only has to match one of the
+errors since the clear. The write timing is measured on ERRORS, so a fault
+that moved both ERRORS and ERROR_INFO by one cycle would not be seen.
+
 3. Unit Benches
 ===============
 

@@ -27,7 +27,7 @@ ECO_VIEWS         = $(ECO_BUILD)/views
 ECO_REPAIR_STEPS  = extract eco eco_shift fill final
 
 .PHONY: eco-src eco-synth eco-patch eco-route eco eco-views eco-own-checks \
-        eco-check-models eco-check-lef eco-check-column eco-bench
+        eco-check-models eco-check-lef eco-check-column eco-ir-sram eco-bench
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -91,18 +91,49 @@ eco-patch: $(ECO_PATCH_TCL)
 # ----------------------------------------------------------------------------
 # ECO stages
 # ----------------------------------------------------------------------------
-ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_SCRIPTS=$(SCRIPTS) ECO_START_DB=$(FINAL_DB) ECO_PATCH=$(ECO_PATCH_TCL)
+# The edit stage adds the cones to release 1.0's final database and places
+# them. The wire stage routes only the nets whose pins changed, in a scratch
+# session in which every other wire is held, and the routed nets are spliced
+# into the edited DEF, from which the routed ECO database is read.
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_SCRIPTS=$(SCRIPTS) ECO_START_DB=$(FINAL_DB) \
+          ECO_START_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef ECO_PATCH=$(ECO_PATCH_TCL)
+ECO_STAGES = $(addprefix $(ECO_DIR)/scripts/,eco_edit.tcl eco_wires.tcl eco_assemble.tcl) $(ECO_DIR)/splice_routes.py
+
+define eco_run
+	@start=$$(date +%s); echo "openroad $(1).tcl"; \
+	$(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/$(1).tcl > $(ECO_FLOW)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/$(1).log; exit 1; }; \
+	grep -h "^$(1): [0-9]" $(ECO_FLOW)/logs/$(1).log || true; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
 
 $(ECO_STAMPS)/route: $(ECO_PATCH_TCL) FORCE
-	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_DIR)/scripts/eco_route.tcl)
+	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(FLOW_BUILD)/final/aniso_accumulator.spef $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_STAGES))
+
+# A held net in a short with a routed one is released and routed too in the
+# next round, for at most three rounds, and the stage fails if any marker is
+# left.
+ECO_REPORTS = $(ECO_FLOW)/reports
 
 $(ECO_ROUTE_DB): $(ECO_STAMPS)/route
 	@mkdir -p $(ECO_FLOW)/logs
-	@start=$$(date +%s); echo "openroad eco_route.tcl"; \
-	$(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_route.tcl > $(ECO_FLOW)/logs/eco_route.log 2>&1 \
-	  || { tail -20 $(ECO_FLOW)/logs/eco_route.log; exit 1; }; \
-	grep -h "^eco_route: [0-9]" $(ECO_FLOW)/logs/eco_route.log; \
-	echo "eco_route: $$(( $$(date +%s) - start )) s"
+	$(call eco_run,eco_edit)
+	@rm -f $(ECO_REPORTS)/eco_released_nets.txt
+	@for round in 1 2 3; do \
+	  start=$$(date +%s); echo "openroad eco_wires.tcl, round $$round"; \
+	  $(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_wires.tcl > $(ECO_FLOW)/logs/eco_wires_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/logs/eco_wires_$$round.log; exit 1; }; \
+	  grep -h "^eco_wires: [0-9]" $(ECO_FLOW)/logs/eco_wires_$$round.log; \
+	  echo "eco_wires: $$(( $$(date +%s) - start )) s"; \
+	  if grep -q "^eco_wires: 0 DRC markers" $(ECO_FLOW)/logs/eco_wires_$$round.log; then break; fi; \
+	  if [ $$round -eq 3 ]; then echo "eco_wires: markers left after three rounds"; exit 1; fi; \
+	  cat $(ECO_REPORTS)/eco_blocking_nets.txt >> $(ECO_REPORTS)/eco_released_nets.txt; \
+	done
+	cat $(ECO_REPORTS)/eco_touched_nets.txt > $(ECO_REPORTS)/eco_routed_nets.txt
+	if [ -f $(ECO_REPORTS)/eco_released_nets.txt ]; then cat $(ECO_REPORTS)/eco_released_nets.txt >> $(ECO_REPORTS)/eco_routed_nets.txt; fi
+	python3 $(ECO_DIR)/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_wires.def \
+	  $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_FLOW)/eco_routed.def
+	$(call eco_run,eco_assemble)
 
 $(ECO_STAMPS)/final: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(call steps_of,$(ECO_REPAIR_STEPS)))
@@ -166,6 +197,11 @@ ECO_CHECKS = CLOCK_CHECK_DB=$(ECO_FINAL_DB) SLVT_CHECK_DB=$(ECO_FINAL_DB) \
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+eco-ir-sram:
+	$(MAKE) --no-print-directory ir-sram IR_SRAM_DB=$(ECO_FINAL_DB) IR_SRAM_SPEF=$(ECO_FINAL_SPEF) \
+	  IR_SRAM_ACTIVITY=$(ECO_REPO)/build/signoff/aniso_accumulator_eco1/activity/activity.tcl \
+	  IR_SRAM_OUT=$(ECO_BUILD)/checks/ir_sram
 
 # Lock, design and bench of release 1.1, for CI
 eco-bench: eco-src

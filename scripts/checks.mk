@@ -18,7 +18,8 @@ HOLD_CHECK_DB      ?= $(CHECKS_BUILD)/5_1_global_route.odb
 # Extracted parasitics of a routed database, if one is checked
 CHECK_SPEF         ?=
 
-.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable check-shift-hold check-xstate
+.PHONY: own-checks check-clock check-slvt check-utilization check-scan check-scan-enable check-shift-hold check-xstate \
+        ir-sram
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -44,6 +45,20 @@ check-shift-hold:
 
 check-xstate:
 	$(CHECKS_DIR)/x_check.sh
+
+# Static IR drop with each SRAM at the specification's power, at its Liberty
+# power and at both added, on the activity of a sign-off run's workload
+IR_SRAM_DB       ?= $(CHECKS_BUILD)/final/aniso_accumulator.final.odb
+IR_SRAM_SPEF     ?= $(CHECKS_BUILD)/final/aniso_accumulator.spef
+IR_SRAM_ACTIVITY ?= $(CHECKS_REPO)/build/signoff/aniso_accumulator/activity/activity.tcl
+IR_SRAM_OUT      ?= $(CHECKS_REPO)/build/checks/ir_sram
+
+ir-sram:
+	@mkdir -p $(dir $(IR_SRAM_OUT))
+	CHECK_DB=$(IR_SRAM_DB) CHECK_SPEF=$(IR_SRAM_SPEF) CHECK_ACTIVITY=$(IR_SRAM_ACTIVITY) FLOW_BUILD=$(IR_SRAM_OUT) \
+	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/ir_sram_power.tcl > $(IR_SRAM_OUT).log 2>&1 \
+	  || { tail -5 $(IR_SRAM_OUT).log; exit 1; }
+	@grep "^ir_sram: " $(IR_SRAM_OUT).log
 
 # Every check runs, and the target fails if any of them failed
 own-checks:

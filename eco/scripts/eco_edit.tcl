@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl: functional ECO cones placed and routed on release 1.0
+# eco_edit.tcl: functional ECO cones placed on release 1.0's database
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 source $::env(ECO_PATCH)
-puts "eco_route: [llength $eco_cells] cells to add, [llength $eco_rewired] register pins to rewire"
+puts "eco_edit: [llength $eco_cells] cells to add, [llength $eco_rewired] register pins to rewire"
 
 # ----------------------------------------------------------------------------
 # Start state
@@ -27,8 +27,6 @@ set start_status {}
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
-
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Net references of the patch
@@ -76,7 +74,7 @@ proc eco_net {reference} {
     pin {
       set inst [find_inst $name]
       if {$inst eq "NULL"} {
-        error "eco_route: register $name is not in the start database"
+        error "eco_edit: register $name is not in the start database"
       }
       set net [[$inst findITerm $pin] getNet]
     }
@@ -89,14 +87,83 @@ proc eco_net {reference} {
       }
     }
     default {
-      error "eco_route: unknown reference $reference"
+      error "eco_edit: unknown reference $reference"
     }
   }
   if {$net eq "NULL"} {
-    error "eco_route: no net for $reference"
+    error "eco_edit: no net for $reference"
   }
   dict set touched_nets [$net getName] $net
   return $net
+}
+
+# ----------------------------------------------------------------------------
+# Isolation of critical nets
+# ----------------------------------------------------------------------------
+# A new cone must not load a net on a near-critical path of release 1.0,
+# such as the probe port's head slot, with its wire. Each such net feeds the
+# cone through one buffer beside its driver instead, and the buffer's input
+# is the only load that the net gains. Slack is read with the release's
+# extraction.
+read_spef -corner ss $::env(ECO_START_SPEF)
+read_spef -corner ff $::env(ECO_START_SPEF)
+set isolation_margin 40.0
+set isolated {}
+
+proc driver_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        error "eco_edit: no timing pin for the driver of [$net getName]"
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        return 1e6
+      }
+      return $slack
+    }
+  }
+  return 1e6
+}
+
+set leaves {}
+foreach entry $eco_cells {
+  foreach {pin reference} [lindex $entry 3] {
+    if {[lindex $reference 0] in {net pin port}} {
+      dict set leaves $reference 1
+    }
+  }
+}
+set isolated_nets {}
+foreach reference [dict keys $leaves] {
+  set net [eco_net $reference]
+  if {![dict exists $isolated_nets [$net getName]] && [driver_slack $net] < $isolation_margin} {
+    dict set isolated_nets [$net getName] $net
+  }
+}
+puts "eco_edit: [dict size $leaves] existing nets feed the cones, [dict size $isolated_nets] within\
+  $isolation_margin ps of setup are isolated"
+
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set isolation_insts {}
+set index 0
+dict for {name net} $isolated_nets {
+  set buffer [odb::dbInst_create $block $isolation_master eco1_isolation_$index]
+  set output [odb::dbNet_create $block eco1_isolation_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  dict set isolated $name $output
+  dict set isolation_insts [$buffer getName] $buffer
+  dict set new_nets [$output getName] $output
+  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -116,7 +183,7 @@ foreach entry $eco_cells {
     set inst_name eco1_[string trim $name _]
   }
   if {[$block findInst $inst_name] ne "NULL"} {
-    error "eco_route: $inst_name exists already"
+    error "eco_edit: $inst_name exists already"
   }
   set inst [odb::dbInst_create $block $master $inst_name]
   dict set new_insts $inst_name $inst
@@ -125,8 +192,15 @@ foreach entry $eco_cells {
       dict set new_registers $inst_name $inst
       continue
     }
-    [$inst findITerm $pin] connect [eco_net $reference]
+    set net [eco_net $reference]
+    if {[dict exists $isolated [$net getName]]} {
+      set net [dict get $isolated [$net getName]]
+    }
+    [$inst findITerm $pin] connect $net
   }
+}
+dict for {name inst} $isolation_insts {
+  dict set new_insts $name $inst
 }
 
 # ----------------------------------------------------------------------------
@@ -192,30 +266,36 @@ while {[llength $work] > 0} {
       lappend work [$input getName]
     }
   }
-  puts "eco_route: removed [$inst getName] ([$master getName])"
+  puts "eco_edit: removed [$inst getName] ([$master getName])"
   dict unset touched_nets [$net getName]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr removed
 }
-puts "eco_route: $removed dead cells removed"
+puts "eco_edit: $removed dead cells removed"
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell starts at the mean of the placed cells on its nets, and cells
-# that see only new cells follow their neighbours over a few passes. Every
-# start cell is locked while the new ones are legalized.
+# Each new cell starts at the mean of the placed cells on its nets, where an
+# existing net counts only its driver, and cells that see only new cells
+# follow their neighbours over a few passes. Every start cell is locked
+# while the new ones are legalized.
 proc pin_neighbours {inst} {
+  global new_nets
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set new [dict exists $new_nets [$net getName]]
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+      if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+        continue
+      }
+      if {$new || [$other isOutputSignal] || [dict exists $::new_insts [$neighbour getName]]} {
         lappend points [$neighbour getLocation]
       }
     }
@@ -225,6 +305,9 @@ proc pin_neighbours {inst} {
 
 for {set pass 0} {$pass < 8} {incr pass} {
   dict for {name inst} $new_insts {
+    if {[dict exists $isolation_insts $name]} {
+      continue
+    }
     set points [pin_neighbours $inst]
     if {[llength $points] == 0} {
       continue
@@ -241,7 +324,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 dict for {name inst} $new_insts {
   if {![$inst isPlaced]} {
-    error "eco_route: $name has no placed neighbour"
+    error "eco_edit: $name has no placed neighbour"
   }
 }
 
@@ -286,41 +369,27 @@ dict for {name inst} $new_registers {
   set clock_net [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   dict set touched_nets [$clock_net getName] $clock_net
-  puts "eco_route: $name clocked from [$clock_net getName] beside [$best getName]"
+  puts "eco_edit: $name clocked from [$clock_net getName] beside [$best getName]"
 }
 global_connect
 
 # ----------------------------------------------------------------------------
-# Routing
+# Nets to route
 # ----------------------------------------------------------------------------
-# Only the nets whose pins changed lose their wiring
+# Only the nets whose pins changed lose their wiring. eco_wires.tcl routes
+# them with every other wire held.
 dict for {name net} $new_nets {
   dict set touched_nets $name $net
 }
-set rerouted 0
+set file [open [stage_report eco_touched_nets.txt] w]
 dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  puts $file $name
 }
-puts "eco_route: $rerouted nets with changed pins"
-global_route -end_incremental \
-  -congestion_report_file [stage_report eco_global_route.congestion.rpt]
+close $file
+puts "eco_edit: [dict size $touched_nets] nets with changed pins"
 
-set_thread_count 8
-set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route \
-  -output_drc [stage_report eco_detail_route.drc.rpt] \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set markers 0
-if {[file exists [stage_report eco_detail_route.drc.rpt]]} {
-  set file [open [stage_report eco_detail_route.drc.rpt]]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts "eco_route: $markers DRC markers"
-
-write_db [stage_db 5_2_detail_route]
+write_db  [stage_db 5_1_eco_edit]
+write_def $build_dir/eco_edit.def
