@@ -16,8 +16,19 @@ gds   = "build/eco/flow/final/aniso_accumulator.gds"
 [frozen]
 start  = "build/flow/final/aniso_accumulator.final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_register_file.error_*"]
-reason = "the 19 new ERROR_INFO registers join the clk tree at leaf nets of the register file"
+except = ["u_register_file.error_*",
+          "_79436_", "_79437_", "_79438_", "_79439_", "_79440_", "_79441_", "_79442_", "_79443_",
+          "_79444_", "_79445_", "_79446_", "_79447_", "_79448_", "_79449_", "_79450_", "_79451_",
+          "_79452_", "_79453_", "_79463_", "_79465_", "_79466_", "_79467_", "_79468_", "_79472_",
+          "_79479_", "_79480_", "_79481_", "_79482_", "_79483_", "_79491_", "_79492_", "_79493_",
+          "_79494_", "_79495_", "_79500_", "_79501_", "_79502_", "_79503_", "_79504_", "_79505_",
+          "_79562_", "_79563_", "_79565_", "_79566_", "_79567_", "_79568_", "_79569_", "_79570_",
+          "_79571_", "_79572_", "_79573_", "_79574_", "_79575_", "_79577_", "_79578_", "_79579_",
+          "_79580_", "_79581_", "_79582_", "_79583_", "_79584_", "_79585_", "_79586_", "_79587_",
+          "_79588_", "_79589_", "_79590_", "_79591_", "_79592_", "_79593_", "_79594_", "_79595_",
+          "_79596_", "_79597_",
+         ]
+reason = "the 19 new ERROR_INFO registers join the clk tree at leaf nets of the register file, and the 74 cells of the old read-data cones of the nine changed read_hold bits are dead after the rewiring and removed"
 
 # ECO targets, from the synthesized difference: 198 cone cells and 19
 # registers to add, 159 cells in the old cones, 379 nets whose pins change
