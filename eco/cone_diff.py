@@ -21,7 +21,10 @@ sys.setrecursionlimit(100000)
 SEQUENTIAL = ("DFF", "SDF", "DLL", "DHL", "ICG", "ASYNC_DFF", "fakeregfile")
 
 
-PATTERNS = 65536
+# Three blocks of patterns: uniform, mostly 0 and mostly 1. The biased
+# blocks reach rare conditions such as a counter that is all ones.
+BLOCK = 65536
+PATTERNS = 3 * BLOCK
 MASK = (1 << PATTERNS) - 1
 
 
@@ -52,7 +55,14 @@ def read_functions(paths):
 
 
 def random_word(key):
-    return random.Random(key).getrandbits(PATTERNS)
+    source = random.Random(key)
+    uniform = source.getrandbits(BLOCK)
+    low = high = 0
+    for _ in range(4):
+        word = source.getrandbits(BLOCK)
+        low = word if low == 0 else low & word
+        high = high | source.getrandbits(BLOCK)
+    return uniform | (low << BLOCK) | (high << (2 * BLOCK))
 
 
 class Netlist:
@@ -80,6 +90,7 @@ class Netlist:
                     for bit in bits:
                         self.driver[bit] = (name, pin)
         self.memo = {}
+        self.support_memo = {}
 
     def value(self, bit):
         """Simulated value of one bit over every pattern."""
@@ -104,6 +115,29 @@ class Netlist:
         else:
             raise SystemExit(f"cone_diff: bit {bit} is undriven")
         self.memo[bit] = result
+        return result
+
+    def support(self, bit):
+        """Registers, ports and constants that a bit depends on."""
+        if bit in self.support_memo:
+            return self.support_memo[bit]
+        if bit in ("0", "1", "x", "z"):
+            result = frozenset()
+        elif bit in self.driver:
+            name, pin = self.driver[bit]
+            cell = self.cells[name]
+            if is_sequential(cell["type"]):
+                result = frozenset([f"reg:{name}/{pin}"])
+            else:
+                self.support_memo[bit] = frozenset()
+                parts = set()
+                for input_pin, bits in cell["connections"].items():
+                    if cell["port_directions"][input_pin] == "input":
+                        parts |= self.support(bits[0])
+                result = frozenset(parts)
+        else:
+            result = frozenset([f"port:{self.port_bit.get(bit, ('', bit))[1]}"])
+        self.support_memo[bit] = result
         return result
 
     def endpoints(self):
@@ -175,8 +209,9 @@ def main():
     macros = [key for key in rewired if new.cells[key[1]]["type"].startswith("fakeregfile")]
 
     # Existing nets of the database that carry the same function as a node of
-    # a new cone are used in place of a copy. Near-constant nets are never
-    # matched, since random patterns cannot tell them apart.
+    # a new cone, on the same registers and ports, are used in place of a
+    # copy. Near-constant nets are never matched, since random patterns cannot
+    # tell them apart. The sign-off equivalence check proves the result.
     database_nets = set()
     if options.database_netlist:
         with open(options.database_netlist) as handle:
@@ -194,7 +229,7 @@ def main():
                 word = old.value(bit)
                 ones = bin(word).count("1")
                 if 64 <= ones <= PATTERNS - 64:
-                    old_index.setdefault(word, label)
+                    old_index.setdefault(word, []).append((bit, label))
 
     cone = []
     seen = set()
@@ -211,8 +246,10 @@ def main():
             if name in seen or is_sequential(cell["type"]):
                 continue
             word = new.value(bit)
-            if word in old_index:
-                reused[bit] = old_index[word]
+            matches = [label for old_bit, label in old_index.get(word, [])
+                       if old.support(old_bit) == new.support(bit)]
+            if matches:
+                reused[bit] = matches[0]
                 continue
             seen.add(name)
             if not cell["type"].startswith("BUF"):
