@@ -111,6 +111,9 @@ set isolation_margin 40.0
 set isolated {}
 
 proc driver_slack {net} {
+  if {[$net getSigType] ne "SIGNAL"} {
+    return 1e6
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -127,9 +130,13 @@ proc driver_slack {net} {
   return 1e6
 }
 
+# Clock pins of new registers join the tree later and are not leaves here
 set leaves {}
 foreach entry $eco_cells {
   foreach {pin reference} [lindex $entry 3] {
+    if {[lindex $entry 2] eq "register" && $pin eq "CLK"} {
+      continue
+    }
     if {[lindex $reference 0] in {net pin port}} {
       dict set leaves $reference 1
     }
