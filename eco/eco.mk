@@ -146,6 +146,9 @@ $(ECO_FINAL_DB): $(ECO_STAMPS)/final
 eco-repair-steps:
 	$(call run_steps,$(ECO_REPAIR_STEPS))
 
+# The repair steps run in a make whose FLOW_BUILD is the ECO's, where
+# flow.mk already names this GDS
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -162,6 +165,7 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/gds.log; exit 1; }
+endif
 
 eco-route: $(ECO_ROUTE_DB)
 

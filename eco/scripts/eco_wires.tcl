@@ -103,7 +103,7 @@ detailed_route \
   -droute_end_iter 10 \
   -verbose 1
 
-# Held nets in a marker are listed for the next round
+# Held signal and clock nets in a marker are listed for the next round
 set markers 0
 set blocking {}
 if {[file exists $build_dir/reports/eco_detail_route.drc.rpt]} {
@@ -112,7 +112,8 @@ if {[file exists $build_dir/reports/eco_detail_route.drc.rpt]} {
   close $file
   set markers [regexp -all -line {^violation type} $report]
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    if {![dict exists $touched $name]} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched $name]} {
       dict set blocking $name 1
     }
   }
