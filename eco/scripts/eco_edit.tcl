@@ -381,6 +381,108 @@ dict for {name inst} $new_registers {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Wires over the new cells
+# ----------------------------------------------------------------------------
+# The new cells stand where fillers stood, and release 1.0's wires may cross
+# them on a layer that a new cell uses inside, such as M2 in a flip-flop.
+# Each net with a wire shape over a new cell on such a layer is routed again.
+set inner_layers {M1 V1 M2}
+set master_layers {}
+dict for {name inst} $new_insts {
+  set master [$inst getMaster]
+  if {[dict exists $master_layers [$master getName]]} {
+    continue
+  }
+  set layers {}
+  foreach box [$master getObstructions] {
+    dict set layers [[$box getTechLayer] getName] 1
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  dict set master_layers [$master getName] [lmap layer $inner_layers {
+    expr {[dict exists $layers $layer] ? $layer : [continue]}
+  }]
+}
+
+# New cells by 5 um bins, so that each wire shape is tested only against the
+# cells of its own bins
+set bin 5000
+set cell_bins {}
+dict for {name inst} $new_insts {
+  set box [$inst getBBox]
+  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+    [dict get $master_layers [[$inst getMaster] getName]]]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend cell_bins $bx,$by $cell
+    }
+  }
+}
+
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path  [odb::new_dbWirePath]
+  set point [odb::new_dbWirePathShape]
+  set found 0
+  $paths begin $wire
+  while {!$found && [$paths getNextPath $path]} {
+    while {!$found && [$paths getNextShape $point]} {
+      set shape [odb::dbWirePathShape_shape_get $point]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set cells {}
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          if {[dict exists $cell_bins $bx,$by]} {
+            lappend cells {*}[dict get $cell_bins $bx,$by]
+          }
+        }
+      }
+      foreach cell $cells {
+        lassign $cell cx0 cy0 cx1 cy1 cell_layers
+        if {$x1 <= $cx0 || $x0 >= $cx1 || $y1 <= $cy0 || $y0 >= $cy1} {
+          continue
+        }
+        foreach layer $layers {
+          if {$layer in $cell_layers} {
+            set found 1
+          }
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $point
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  if {$found} {
+    dict set touched_nets [$net getName] $net
+    incr crossing
+  }
+}
+puts "eco_edit: $crossing nets with wires over new cells on [join $inner_layers {, }]"
+
+# ----------------------------------------------------------------------------
 # Nets to route
 # ----------------------------------------------------------------------------
 # Only the nets whose pins changed lose their wiring. eco_wires.tcl routes
