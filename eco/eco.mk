@@ -110,30 +110,37 @@ endef
 $(ECO_STAMPS)/route: $(ECO_PATCH_TCL) FORCE
 	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(FLOW_BUILD)/final/aniso_accumulator.spef $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_STAGES))
 
-# A held net in a short with a routed one is released and routed too in the
-# next round, for at most three rounds, and the stage fails if any marker is
-# left.
+# The router applies not every spacing rule to the held wires, so each round
+# is spliced, assembled and checked again. A held net in a marker of the
+# router or of that check is released and routed too in the next round, for
+# at most five rounds, and the stage fails if any marker is left.
 ECO_REPORTS = $(ECO_FLOW)/reports
+ECO_ROUNDS  = 1 2 3 4 5
 
 $(ECO_ROUTE_DB): $(ECO_STAMPS)/route
 	@mkdir -p $(ECO_FLOW)/logs
 	$(call eco_run,eco_edit)
-	@rm -f $(ECO_REPORTS)/eco_released_nets.txt
-	@for round in 1 2 3; do \
-	  start=$$(date +%s); echo "openroad eco_wires.tcl, round $$round"; \
+	@rm -f $(ECO_REPORTS)/eco_released_nets.txt $(ECO_ROUTE_DB)
+	@for round in $(ECO_ROUNDS); do \
+	  start=$$(date +%s); echo "openroad eco_wires.tcl and eco_assemble.tcl, round $$round"; \
 	  $(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_wires.tcl > $(ECO_FLOW)/logs/eco_wires_$$round.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW)/logs/eco_wires_$$round.log; exit 1; }; \
 	  grep -h "^eco_wires: [0-9]" $(ECO_FLOW)/logs/eco_wires_$$round.log; \
-	  echo "eco_wires: $$(( $$(date +%s) - start )) s"; \
-	  if grep -q "^eco_wires: 0 DRC markers" $(ECO_FLOW)/logs/eco_wires_$$round.log; then break; fi; \
-	  if [ $$round -eq 3 ]; then echo "eco_wires: markers left after three rounds"; exit 1; fi; \
-	  cat $(ECO_REPORTS)/eco_blocking_nets.txt >> $(ECO_REPORTS)/eco_released_nets.txt; \
+	  cat $(ECO_REPORTS)/eco_touched_nets.txt > $(ECO_REPORTS)/eco_routed_nets.txt; \
+	  if [ -f $(ECO_REPORTS)/eco_released_nets.txt ]; then cat $(ECO_REPORTS)/eco_released_nets.txt >> $(ECO_REPORTS)/eco_routed_nets.txt; fi; \
+	  python3 $(ECO_DIR)/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_wires.def \
+	    $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_FLOW)/eco_routed.def || exit 1; \
+	  $(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_assemble.tcl > $(ECO_FLOW)/logs/eco_assemble_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW)/logs/eco_assemble_$$round.log; exit 1; }; \
+	  grep -h "^eco_assemble: " $(ECO_FLOW)/logs/eco_assemble_$$round.log; \
+	  echo "round $$round: $$(( $$(date +%s) - start )) s"; \
+	  if grep -q "^eco_wires: 0 DRC markers" $(ECO_FLOW)/logs/eco_wires_$$round.log \
+	     && grep -q "^eco_assemble: 0 markers" $(ECO_FLOW)/logs/eco_assemble_$$round.log; then \
+	    cp $(ECO_FLOW)/5_2_eco_assembled.odb $(ECO_ROUTE_DB); break; \
+	  fi; \
+	  if [ $$round -eq $(lastword $(ECO_ROUNDS)) ]; then echo "eco: markers left after the last round"; exit 1; fi; \
+	  cat $(ECO_REPORTS)/eco_blocking_nets.txt $(ECO_REPORTS)/eco_check_blocking_nets.txt >> $(ECO_REPORTS)/eco_released_nets.txt; \
 	done
-	cat $(ECO_REPORTS)/eco_touched_nets.txt > $(ECO_REPORTS)/eco_routed_nets.txt
-	if [ -f $(ECO_REPORTS)/eco_released_nets.txt ]; then cat $(ECO_REPORTS)/eco_released_nets.txt >> $(ECO_REPORTS)/eco_routed_nets.txt; fi
-	python3 $(ECO_DIR)/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_wires.def \
-	  $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_FLOW)/eco_routed.def
-	$(call eco_run,eco_assemble)
 
 $(ECO_STAMPS)/final: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(call steps_of,$(ECO_REPAIR_STEPS)))

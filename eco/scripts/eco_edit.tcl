@@ -500,5 +500,11 @@ dict for {name net} $touched_nets {
 close $file
 puts "eco_edit: [dict size $touched_nets] nets with changed pins"
 
+set file [open [stage_report eco_new_cells.txt] w]
+foreach name [dict keys $new_insts] {
+  puts $file $name
+}
+close $file
+
 write_db  [stage_db 5_1_eco_edit]
 write_def $build_dir/eco_edit.def
