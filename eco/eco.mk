@@ -110,12 +110,13 @@ endef
 $(ECO_STAMPS)/route: $(ECO_PATCH_TCL) FORCE
 	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(FLOW_BUILD)/final/aniso_accumulator.spef $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_STAGES))
 
-# Each round is spliced, assembled and checked again. A held net in a marker
-# of the router or of that check is released and routed too in the next
-# round, for at most three rounds. The last round's database is kept with
+# The router applies not every spacing rule against the held special wiring,
+# so each round is spliced, assembled and checked again. A held net in a
+# marker of the router or of that check is released and routed too in the
+# next round, for at most two rounds. The last round's database is kept with
 # any marker left, for the sign-off to judge.
 ECO_REPORTS = $(ECO_FLOW)/reports
-ECO_ROUNDS  = 1 2 3
+ECO_ROUNDS  = 1 2
 
 $(ECO_ROUTE_DB): $(ECO_STAMPS)/route
 	@mkdir -p $(ECO_FLOW)/logs

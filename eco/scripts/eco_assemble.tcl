@@ -19,8 +19,9 @@ global_connect
 # ----------------------------------------------------------------------------
 # Check of the routed nets among the held ones
 # ----------------------------------------------------------------------------
-# The assembled layout is checked again by the router's checker over the
-# region of the ECO. A marker counts when it involves a routed net or a new
+# The router sees the held wires as special wiring, against which it does
+# not apply every spacing rule, so the assembled layout is checked again by
+# the router's checker over the region of the ECO. A marker counts when it involves a routed net or a new
 # cell, and its held nets are released in the next round. Markers between
 # held nets alone are release 1.0's layout, which its sign-off found clean,
 # or lie at the edge of the region.

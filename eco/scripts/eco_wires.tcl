@@ -2,13 +2,12 @@
 # eco_wires.tcl: routes only the ECO's nets, every other wire held
 # ============================================================================
 
-# Global routing gives guides only to nets without wiring, which are the
-# nets whose pins changed, and the detailed router routes only nets with
-# guides. Every other net keeps its wiring as a regular net, so the router
-# keeps every spacing rule against it and leaves it as it was. This scratch
-# session reads the edited DEF, and the routed nets are spliced back into it.
-# The libraries and constraints are read so that global routing knows the
-# clock nets and keeps them on M5 to M7.
+# Every net that the ECO did not touch is made special, with its wires as
+# special wires, so that global and detailed routing see it only as an
+# obstacle and leave it exactly as it was. This scratch session reads the
+# DEF, because holding wires in a session read from the database is reported
+# to stop the router. The libraries and constraints are read so that global
+# routing knows the clock nets and keeps them on M5 to M7.
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/rvt.tcl
 read_rvt_liberty
@@ -47,7 +46,47 @@ foreach list {eco_touched_nets.txt eco_released_nets.txt} {
   }
   close $file
 }
-puts "eco_wires: $released held nets released by earlier rounds, [dict size $touched] nets to route"
+puts "eco_wires: $released held nets released by earlier rounds"
+
+# ----------------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------------
+set held 0
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire  [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path  [odb::new_dbWirePath]
+  set point [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $point]} {
+      set shape [odb::dbWirePathShape_shape_get $point]
+      if {[$shape isVia]} {
+        set location [odb::dbWirePathShape_point_get $point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$location x] [$location y] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  odb::delete_dbWirePathShape $point
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco_wires: $held nets held with $boxes shapes, [dict size $touched] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
@@ -61,7 +100,7 @@ global_route -congestion_iterations 100 -verbose
 set_thread_count 8
 detailed_route \
   -output_drc $build_dir/reports/eco_detail_route.drc.rpt \
-  -droute_end_iter 16 \
+  -droute_end_iter 10 \
   -verbose 1
 
 # Held signal and clock nets in a marker are listed for the next round
