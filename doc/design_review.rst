@@ -327,7 +327,7 @@ analyses.
        1.7 mA per SRAM, which is the 1.2 mW. The integration notes give all
        three figures.
      - ``make ir-sram``, runs ``ir-1`` and ``ir-2``
-     - IR_SRAM_STATUS
+     - ``ir-1`` VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM, VSS 1.16% at each; the signed-off 1.25% is the highest
    * - R4-2
      - The README's routed picture is of ``signoff-3``'s database, not of
        the released one.
@@ -337,7 +337,7 @@ analyses.
        cells on one. ``make pictures`` draws release 1.0's final database
        and the ECO database with its new cells marked.
      - ``make pictures``
-     - PICTURES_STATUS
+     - ``runs/routed.png`` and ``runs/placement.png`` from release 1.0's database (``clean-2``), ``runs/eco1.png`` from release 1.1's (``pictures-1``)
    * - R4-3
      - The worst setup path at SS (+8.3 ps, ``u_probe_port0.head_q[74]`` to
        ``u_bank0.stage1_color_q[51]``) spends about 350 ps in a serial string
