@@ -571,9 +571,48 @@ FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-4
 The kit gives the SRAM one typical timing view (218 ps clock to output,
 50 ps setup and hold). Every corner uses it with a 10% derate either way, so
 every path through an SRAM, in the block and in its Liberty views, is an
-estimate. The SRAM power for IR analysis is the specification's 1.2 mW per
-macro and not a measured figure, so the IR drop of section 6.3 is an
-estimate too.
+estimate. The SRAM power for IR analysis is its Liberty power plus the
+specification's 1.2 mW per macro and not a measured figure, so the IR drop
+of section 6.3 is an estimate too.
 
 The insertion at TT and FF on the layout and the shift-mode phase limits at
 TT were not measured.
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the register ERROR_INFO at address 0x0A (``doc/interface.rst``,
+section 5.5) by an ECO on release 1.0's routed database. Its outline, pins,
+pin order, keep-out and supply straps are those of release 1.0, and so are
+the placement of every cell that release 1.0 kept, the chains and the clock
+tree, whose leaf nets of the register file gain the 19 new registers. The
+new registers are not on the scan chain, so the chain and its length are
+those of release 1.0.
+
+The ECO's views are written by ``make eco-views`` under ``build/eco/views``
+and committed under ``views/eco1/``. ``make eco-check-lef`` holds its LEF
+to the layout and requires it to equal release 1.0's line for line. The
+figures below are those of the ECO database of run ``eco-s8-8``.
+
+The figures that integration reads are listed below.
+
+==========================================  =============================  =============================
+Figure                                      Release 1.0                    Release 1.1
+==========================================  =============================  =============================
+LEF abstract                                ``views/aniso_accumulator.lef``  equal, line for line
+clk insertion at SS, extracted              251.4 to 290.5 ps              251.2 to 290.4 ps
+reg_clk insertion at SS, extracted          258.3 to 261.5 ps              259.7 to 262.9 ps
+shift-mode hold, reg_clk into clk, FF       +3.2 ps                        +3.5 ps
+column of four, worst setup / hold          +876.7 / +11.3 ps              +874.2 / +11.4 ps
+power on the workload, SS                   64.60 mW                       64.64 mW
+static IR drop, VDD / VSS                   1.25% / 1.16%                  1.25% / 1.16%
+==========================================  =============================  =============================
+
+
+Release 1.1 is not signed off. Its sign-off (run ``eco-signoff-2``) leaves
+131 router markers and 23 deck markers, corner-spacing, end-of-line and
+spacing conflicts between the nets that the ECO routed and release 1.0's
+wiring in the register-file corner, which ``signoff/pending`` lists. The
+views are complete and agree with the layout, so integration can plan with
+them, but the GDS of release 1.1 must not be taped out until those markers
+are cleared.

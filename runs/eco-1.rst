@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================================
-Runs cones-1 to ECO_LAST_RUN: Functional ECO 1 and Release 1.1
+Runs cones-1 to eco-signoff-2: Functional ECO 1 and Release 1.1
 =====================================================================
 
 Release 1.1 adds the first error register ERROR_INFO (``doc/interface.rst``,
@@ -41,12 +41,161 @@ extract to final       release 1.0's own scripts: extraction, hold repair by thr
 2. Runs and Findings
 ====================
 
-RUNS_TEXT
+The runs that shaped the method are listed below in their order.
+
+=============  ==================================================================================
+Run            Finding and fix
+=============  ==================================================================================
+cones-1        Register cones compared by structure: 4,870 of the endpoints differ, because ABC
+               maps unchanged logic differently in the two syntheses. Cones are compared by
+               function instead, on random words at every register output and input port.
+cones-2        4,096 patterns find eight of the nine read_hold bits, missing bit 8, whose
+               difference needs a read of 0x0A with a set slot bit. 65,536 patterns find all
+               nine. The cones of the 19 new registers and the 9 bits are 1,097 cells, and 260
+               with existing nets reused where their function matches.
+eco-route-1    Incremental global routing and ``detailed_route`` on the whole edited database:
+               548,488 guides for every net, 1,295 markers after iteration 0 in 11 min 42 s.
+               Stopped in iteration 1, since the router routes nets that the change did not
+               touch.
+eco-wires-1    Every untouched net held as special wiring in a scratch session from the DEF:
+               7 shorts left after 10 iterations. eco-wires-2, with the 7 held nets in them
+               routed too, ends with none.
+eco-r1         First ECO database, from eco-wires-2, through release 1.0's repair, fill and
+               final stages. Setup at SS +0.6 ps in the flow's timing: the head slot register
+               ``u_probe_port0.head_q[74]`` gained a load on its output and a reused net
+               5.8 fF. Sign-off subset: equiv and rtl fail on ``read_hold[13]``, frozen fails on
+               the 74 removed cells. The reused net ``_47118_``, a carry term of counter 3,
+               matched bit 13 of that counter on every uniform pattern. Reused nets must now
+               depend on the same registers and ports, two pattern blocks are biased to 0
+               and to 1, near-critical nets feed the cones through a buffer beside their
+               driver, and the removed cells are listed under ``frozen.except``.
+dr-1           Release 1.0's final DEF read back into a database: frozen finds 0 changes in
+               ports, pins, pin order, outline, placement and clock tree, and 0 nets rerouted.
+eco-s8-1       An isolation buffer with no load had been put on the ``clk`` root net, whose
+               wiring then went: hold at FF -4.3 ps before repair and -1.5 ps after. Clock
+               pins and clock nets are no longer isolated.
+eco-s8-2       A supply net from a router marker was released and stopped the splice. Only
+               signal and clock nets are released.
+eco-s8-3       ECO database through every stage, and a whole sign-off (eco-signoff-1):
+               SIGNOFF FAIL, 24 passed. grid failed on every supply pin, because a DEF carries
+               no global connection rules; the assembled database ties them again. lvs found 8
+               shorts into the new flip-flops' M2, under wires of release 1.0; nets with wire
+               shapes over a new cell on M1, V1 or M2 are now routed again (37 nets). routing
+               found 149 markers (corner spacing, end of line, spacing and the 13 shorts) and
+               drc 24 corner and spacing markers, all on routed nets: the router does not
+               apply every spacing rule against special wiring.
+eco-s8-5       Each round checked with the router's checker over the ECO region, and held nets
+               in a marker released: 217 markers on routed nets after round 1 and 180 after
+               round 2, with 127 and 110 held nets in them. Stopped, as it did not converge.
+eco-reg-1      Untouched nets left as regular routed nets, without guides: global routing
+               gives guides to the 420 touched nets alone (8,661 guides), and the router keeps
+               every rule against the others. Markers 1,585, 269, 232 and 177 after
+               iterations 0, 1, 2 and 5, and 154 after iteration 11, at about ten minutes an
+               iteration. Stopped after two hours, still converging slowly.
+=============  ==================================================================================
 
 3. Figures of the ECO Database
 ==============================
 
-FIGURES_TEXT
+The database of the committed flow is that of run ``eco-s8-8``: a clone of
+commit ``297aa6f`` whose ``build/`` was empty, built to release 1.0's final
+database by ``make final`` (run ``clean-2``, byte for byte equal to
+``signoff-7``'s), then fast-forwarded to the ECO commits, with ``make eco``
+run there. Its routed database is the second round of the held-wire route:
+the first gave 55 router markers and 217 checker markers on routed nets, the
+second none of the router and 180 of the checker. The flow's timing after the
+routed repair stages reads setup +1.5 ps at SS and hold +3.1 ps at FF, and no
+threshold swap was needed in either mode.
+
+.. code-block:: text
+
+   eco_edit: 218 cells to add, 9 register pins to rewire
+   eco_edit: 135 existing nets feed the cones, 3 within 40.0 ps of setup are isolated
+   eco_edit: 74 dead cells removed
+   eco_edit: 37 nets with wires over new cells on M1, V1, M2
+   eco_edit: 420 nets with changed pins
+   eco_assemble: 217 markers on routed nets or new cells, 127 held nets in them, ...
+   eco_assemble: 180 markers on routed nets or new cells, 110 held nets in them, ...
+   eco_before: setup WNS 1.5 ps, TNS 0.0 ps, hold WNS 3.1 ps
+   eco_shift_before: setup WNS 1101.3 ps, TNS 0.0 ps, hold WNS 3.5 ps
+
+The sign-off of that database (run ``eco-signoff-2``, commit ``c81ea7c``
+with ``--record``) gave SIGNOFF FAIL with 26 checks passed. Its lines:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 6 items passed
+           fail rule/M3.S.6: 20 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   FAIL  routing      5 of 13 items passed
+           fail rules/Corner_Spacing/M3: 76 ...
+   PASS  goals        8 of 8 items passed
+   SIGNOFF FAIL aniso_accumulator_eco1 (not signed off): 26 passed; failed: routing, drc, rebuilt
+
+``rebuilt`` failed only because the views were not yet committed. With them
+committed it passes 13 of 13 (run ``rebuilt-1``). The figures before and
+after the ECO are listed below.
+
+==================================  ==============================  ==============================
+Figure                              Release 1.0 (signoff-7)         Release 1.1 (eco-signoff-2)
+==================================  ==============================  ==============================
+cells added / removed / resized     --                              221 / 74 / 0
+cells moved / nets rerouted         --                              0 / 612
+placed cells, cell area             55,715, 7,417.6 um2             55,862, 7,435.7 um2
+setup func SS / TT / FF             +8.3 / +245.3 / +313.3 ps       +1.5 / +246.9 / +317.9 ps
+hold func SS / TT / FF              +16.0 / +8.2 / +2.7 ps          +16.1 / +8.2 / +2.6 ps
+setup shift SS / TT / FF            +1,102.1 / +1,146.6 / +1,171.2  +1,101.3 / +1,145.9 / +1,170.6
+hold shift SS / TT / FF             +16.0 / +8.2 / +2.7 ps          +16.1 / +8.2 / +2.6 ps
+IR drop VDD / VSS                   1.25% / 1.16%                   1.25% / 1.16%
+router markers / DRC beyond stock   0 / 0                           131 / 23
+LVS                                 passes                          passes
+power on the workload, SS           64.60 mW                        64.64 mW
+==================================  ==============================  ==============================
+
+The ECO's own targets were set from the synthesized difference before its
+first sign-off: at most 240 cells added, 160 removed, 0 moved and 760 nets
+rerouted. All four are met. The ECO routed 547 nets, the 420 whose pins
+changed and 127 held nets that the first round released. The frozen
+comparison counts 612 rerouted nets, and the other 65 were not traced.
+
+Setup at SS fell by 6.8 ps on release 1.0's worst path (``head_q[74]`` to
+``stage1_color_q[51]``). The register and the inverter ``_63048_`` after it
+each feed a new cone through an isolation buffer, which costs 2.6 ps (run
+``eco-s8-3``), and the released nets of the second round were routed again
+around the held wiring. The path still meets timing. The 131 router markers
+and the 23 deck markers all lie between a net that the ECO routed and a
+held wire of release 1.0, in the register-file corner (x 6 to 50 um, y 54
+to 74 um). Each of the 131 has exactly one routed net. They stand in
+``signoff/pending``.
+
+The project's own checks on the ECO database pass 7 of 7 (run
+``eco-own-1``): ``clk`` insertion 251.2 to 290.4 ps with 39.2 ps of skew over
+5,898 sinks, ``reg_clk`` 259.7 to 262.9 ps with 3.2 ps, SLVT share 11.13%,
+starting utilization 52.71%, scan enable through a column of four 4,338.5 ps,
+shift-mode hold from ``reg_clk`` into ``clk`` at FF +3.5 ps, the four-state
+check 16 of 16 (on release 1.0's RTL, which it reads), and scan shift with no
+mismatch in 18,808 bits of one instance and 1,024 at the fourth of a column.
+The new registers are not on the chain, which keeps 5,928 flops. The views
+(run ``eco-views-1``) give a LEF equal to release 1.0's line for line, which
+passes 6 of 6 against the layout, and Liberty views within 0.34, 0.34 and
+0.33 ps of the layout at SS, TT and FF in both modes. The column of four
+passes 7 of 7 sessions (run ``eco-column-1``): 77 of 77 pins and 47 of 47
+straps at each joint, worst setup +874.2 ps and hold +11.4 ps. ``make
+ir-sram`` on the ECO database (run ``ir-2``) gives the figures of release
+1.0.
+
+The three routing methods of section 2 that were tried against these markers
+are the whole-die incremental route (``eco-route-1``), the held special
+wiring with release rounds (``eco-s8-5``, ``eco-s8-8``) and the held regular
+wiring (``eco-reg-1``). The first routes nets that the change did not touch,
+the second leaves 180 markers after two rounds, and the third reached 154
+after two hours. The next attempt is to route a window of nets around the
+change, which gives up some of the held wiring for a clean layout.
 
 4. For the Next Implementation
 ==============================

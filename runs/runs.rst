@@ -115,6 +115,29 @@ views-5        signoff-7    views and checks     --        --          --       
 column-5       views-5      column check         --        --          --        --        --     --          7 of 7 sessions pass, figures equal to column-4's; worst hold +11.3 ps
 release-2      a37a25a      signoff --release    +8.3      0.0         +2.7      --        0      7,417.6     PASS: 30 passed, lock compared, on signoff-7's database (release-2.rst)
 ci-12          09fa1a5      clean-checkout CI    +41.7     0.0         +6.6      --        --     --          .ci/run passes in about 9 minutes, empty HOME (records only changed since ci-11)
+eco-bench-1    feb2668      ECO bench            --        --          --        --        --     --          release 1.1: lock, design, bench 16/16, mutants 30/30 and 20/20, coverage 99.60/99.59% (eco-1.rst)
+cones-1        feb2668      cone comparison      --        --          --        --        --     --          by structure: 4,870 endpoints differ, ABC maps unchanged logic differently (eco-1.rst)
+cones-2        feb2668      cone comparison      --        --          --        --        --     --          by simulation: 9 read_hold bits and 19 new registers, 198 cone cells with 49 nets reused
+eco-route-1    feb2668      ECO whole-die route  --        --          --        --        1,295  --          all 548,488 guides, iteration 0 in 11.7 min; stopped, reroutes untouched nets
+eco-wires-1    5455bc1      ECO held-net route   --        --          --        --        7      --          379 nets routed, every other net special; 7 shorts left
+eco-wires-2    5455bc1      ECO held-net route   --        --          --        --        0      --          7 held nets released, no marker
+eco-r1         eco-wires-2  ECO database         +0.6      0.0         +3.0      --        --     --          flow timing; equiv/rtl fail on read_hold[13], frozen on 74 removed cells (eco-1.rst)
+dr-1           a37a25a      DEF round trip       --        --          --        --        --     --          frozen: 0 changes, 0 nets rerouted
+ir-1           a37a25a      own IR analysis      --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%
+ci-13          f00f062      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in about 11 minutes, empty HOME, ECO bench included
+eco-s8-1       f00f062      ECO database         +5.8      0.0         -1.5      --        --     --          clk root net isolated and rerouted; hold repair left -1.5 ps
+eco-s8-3       28cedb9      ECO database         +5.7      0.0         +2.5      --        149    7,435.7     eco-signoff-1: FAIL on grid, lvs, routing, drc, rebuilt; 24 passed
+eco-s8-5       430a65b      ECO rounds           --        --          --        --        180    --          217 and 180 markers on routed nets after rounds 1 and 2; stopped
+eco-reg-1      430a65b      ECO regular route    --        --          --        --        154    --          untouched nets regular, 8,661 guides; 1,585 to 154 markers in 11 iterations, stopped
+clean-2        297aa6f      clean make final     +8.3      0.0         +3.0      --        0      7,417.6     clone with no build/: final database byte for byte equal to signoff-7's
+eco-s8-8       c81ea7c      ECO database         +1.5      0.0         +3.1      --        180    --          clone of clean-2; two rounds of held-wire routing, 547 nets routed (eco-1.rst)
+eco-signoff-2  c81ea7c      ECO sign-off         +1.5      0.0         +2.6      --        131    7,435.7     FAIL: 26 passed; routing 131 and drc 23 markers pending, rebuilt before the views
+rebuilt-1      3ddbc87      ECO views            --        --          --        --        --     --          rebuilt 13 of 13 with the views of eco-views-1 committed
+eco-views-1    eco-s8-8     ECO views, checks    --        --          --        --        --     --          LEF equal to release 1.0's, lef 6 of 6; models 0.34 / 0.34 / 0.33 ps worst, 0 of 6 failed
+eco-column-1   eco-views-1  column check         --        --          --        --        --     --          7 of 7 sessions pass; setup +874.2 ps, hold +11.4 ps; 77 of 77 pins, 47 of 47 straps
+eco-own-1      eco-s8-8     own checks           --        --          --        --        --     --          0 of 7 failed: clk 251.2 to 290.4 ps, skew 39.2; reg_clk 259.7 to 262.9; SLVT 11.13%; scan 0 mismatches
+ir-2           eco-signoff-2 own IR analysis     --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%, as ir-1
+pictures-1     clean-2      layout pictures      --        --          --        --        --     --          routed and placement of release 1.0, ECO cells marked on release 1.1
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

@@ -8,80 +8,109 @@ divides by the weight sum with round-to-nearest-even and returns one texel per
 request. The chip places it 384 times, four per shader cluster in an abutted
 column, with the register chain and scan chain passing through by abutment.
 
-![Routed layout](runs/routed.png)
+![Routed layout, release 1.0](runs/routed.png)
 
-The picture is the final database of run `signoff-3` (the same flow and
-figures as `signoff-7`), written by
-`flow/scripts/final.tcl` and reduced to 64 colours, with M8, M9 and the
-supply nets hidden. The SRAM rows stand on the south and north edges, the
-monitor keep-out right of centre, probe and descriptor pins on the west edge,
-texel and credit pins on the east edge, and the chain and scan pins on the
-south and north edges near the east corner. `runs/placement.png` shows the
-same database with the wiring hidden.
+The picture is release 1.0's final database, drawn by `make pictures`
+(`scripts/layout_pictures.tcl`) from the database of run `clean-2`, which equals that of `signoff-7` byte for byte, with M8,
+M9 and the supply nets hidden. The SRAM rows stand on the south and north
+edges, the monitor keep-out right of centre, probe and descriptor pins on the
+west edge, texel and credit pins on the east edge, and the chain and scan
+pins on the south and north edges near the east corner.
+`runs/placement.png` shows the same database with the wiring hidden, and
+`runs/eco1.png` shows release 1.1's database with the cells that ECO 1 added
+marked in magenta.
 
-## Status
+## Releases
 
-Release 1.0 is commit `a37a25a`. The design is **signed off**: a clone of
-that commit with an empty `build/` ran `make signoff` (run `signoff-7`),
-which built the database from synthesis to the GDS, wrote the views and
-gave SIGNOFF PASS with 29 checks passed, and every one of the project's own
-checks passed on that database: the clock, SLVT, utilization, scan and
-four-state checks (run `own-4`), the models against the layout and the LEF
-against the layout (run `views-5`), and the four-instance column (run
-`column-5`). The lock check is not applicable in such a clone, since the
-locked limits that it compares with are not at hand there; the release run
-`signoff run signoff/aniso_accumulator.toml --release` on the same database
-compared them and gave SIGNOFF PASS with 30 checks passed (run
-`release-2`). `signoff/pending` is empty. The views under `views/` equal
-the ones that `make views` rebuilt in that clone.
+| Release | Database                                              | Status        |
+|---------|-------------------------------------------------------|---------------|
+| 1.1     | ECO 1 on release 1.0's routed database            | **not signed off**: routing and DRC markers open |
+| 1.0     | commit `a37a25a`, built from RTL by `make final`      | signed off    |
 
-The RTL is frozen at commit `17f740d`, with the outline fixed at
-148.284 x 98.820 um. This is one flat block, so its own timing is the flat
-timing: there is no level below it whose views would need a separate flat
-check.
+Release 1.1 adds the first error register ERROR_INFO at address 0x0A
+(`doc/interface.rst`, section 5.5), which records the case and slot of the
+first protocol error after a clear. It is a functional ECO: release 1.0's
+RTL and scripts are unchanged, and `make final` still rebuilds release 1.0's
+database, which `signoff/aniso_accumulator.toml` signs off. The change is a
+set of patches in `eco/patches/` to copies of the RTL, model and testbench,
+and `make eco` copies the changed cones of the resynthesized netlist into
+release 1.0's final database, routes only the nets that the change touched
+(with the neighbours that a short or spacing marker needed), and runs release
+1.0's own repair, fill and final stages on it (`runs/eco-1.rst`).
+`signoff/aniso_accumulator_eco1.toml` signs it off with the same limits, a
+`[frozen]` table against release 1.0's database and its own targets on the
+ECO's size. Its LEF equals release 1.0's, and its Liberty views are under
+`views/eco1/`.
+
+Release 1.0 is signed off. A clone of commit `297aa6f` (release 1.0's design
+at `a37a25a` with later records) with no `build/` rebuilt its final database
+with `make final` (run `clean-2`), byte for byte equal to that of run
+`signoff-7`, which gave SIGNOFF PASS with 29 checks passed and every one of
+the project's own checks passing; the release run `release-2` gave SIGNOFF
+PASS with 30 (`runs/release-2.rst`).
+
+Release 1.1 is **not signed off**. The sign-off of its database (run
+`eco-signoff-2`) passes 26 checks, setup and hold in both modes at SS, TT and
+FF, LVS, IR drop, equivalence with the patched RTL and its resynthesized
+netlist, the frozen table and the ECO's own targets among them, and fails on
+`routing` (131 router rule markers) and `drc` (23 deck markers). Each marker
+lies between a net that the ECO routed and a wire of release 1.0 that it
+held, in the register-file corner, and is a corner-spacing, end-of-line or
+spacing conflict. Both stand in `signoff/pending` with these figures. Three
+ways of routing the changed nets did not close them (`runs/eco-1.rst`),
+and the next attempt is to reroute a window of nets around the change. Its
+`rebuilt` check passed once the views were committed (run `rebuilt-1`). The
+release run of `signoff/aniso_accumulator_eco1.toml` and a `make signoff` of
+a clean checkout at the final commit were not run, since the sign-off does
+not pass.
 
 What rests on estimates: the SRAM macro has a typical timing view only,
-which every corner uses with a 10% derate either way, and the IR analysis
-takes the specification's 1.2 mW per macro. Paths through the SRAMs, the
-power on the workload (56.41 mW of the 64.60 mW are in the SRAMs) and the
-IR drop are therefore estimates (`doc/integration.rst`, section 9).
+which every corner uses with a 10% derate either way, and its power is its
+Liberty figure plus the specification's 1.2 mW per macro, which the sign-off
+adds. Paths through the SRAMs, the power and the IR drop are therefore
+estimates (`doc/integration.rst`, section 9). `make ir-sram` gives the drop
+at each SRAM power (section 6.3 there).
 
-The table gives the targets against the measured results. Each figure names
-its run in `runs/runs.rst`.
+The table gives the targets against the measured results of both releases.
+Each figure names its run in `runs/runs.rst`.
 
-| Target                                 | Limit             | Measured                                                  | Run       |
-|----------------------------------------|-------------------|-----------------------------------------------------------|-----------|
-| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                                     | signoff-7 |
-| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                                     | signoff-7 |
-| Last probe to texel, no contention     | <= 16 cycles      | 10                                                        | signoff-7 |
-| Mutants caught, all / control          | 85% / 70%         | 100% / 100% (30 of 30, one more proved equivalent; 20 of 20) | signoff-7 |
-| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                           | signoff-7 |
-| Setup, func, SS / TT / FF              | >= 0              | +8.3 / +245.3 / +313.3 ps                                 | signoff-7 |
-| Hold, func, SS / TT / FF               | >= 0              | +16.0 / +8.2 / +2.7 ps                                    | signoff-7 |
-| Setup, shift, SS / TT / FF             | >= 0              | +1,102.1 / +1,146.6 / +1,171.2 ps                         | signoff-7 |
-| Hold, shift, SS / TT / FF              | >= 0              | +16.0 / +8.2 / +2.7 ps                                    | signoff-7 |
-| Static IR drop, VDD / VSS              | <= 3%             | 1.25% / 1.16% (7.9 / 7.3 mV)                              | signoff-7 |
-| DRC markers beyond a stock block       | 0                 | 0 (36 of 150 windows; M4 to M9 over the whole die, deck-5)  | signoff-7 |
-| Router rule markers / LVS              | 0 / clean         | 0 / passes                                                | signoff-7 |
-| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)                | signoff-7 |
-| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)                          | signoff-7 |
-| Placed cells / cell area               | --                | 55,715 / 7,417.6 um2                                      | signoff-7 |
-| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 251.4 to 290.5 / 39.2 ps                                  | own-4     |
-| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.3 to 261.5 / 3.2 ps                                   | own-4     |
-| SLVT share of cells                    | <= 32%            | 11.12%                                                    | own-4     |
-| Starting utilization                   | 53%               | 52.71%                                                    | own-4     |
-| Scan enable through a column of four   | <= 6,500 ps       | 4,338.5 ps (extracted)                                    | own-4     |
-| Shift-mode hold between the clocks, FF | >= 0              | +3.2 ps (reg_clk into clk)                                | own-4     |
-| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)                      | own-4     |
-| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                                  | own-4     |
-| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps (both modes)                        | views-5   |
-| LEF abstract against the layout        | agrees            | 6 of 6                                                    | views-5   |
-| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / setup +876.7 ps, hold +11.3 ps (SS, TT, FF; both modes) | column-5  |
-| Synthesized cells (size check)         | <= 156,000        | 52,334                                                    | signoff-7 |
+| Target                                 | Limit             | Release 1.0                                    | Run       | Release 1.1                                   | Run            |
+|----------------------------------------|-------------------|------------------------------------------------|-----------|-----------------------------------------------|----------------|
+| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                          | signoff-7 | 1,425                                         | eco-signoff-2  |
+| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                          | signoff-7 | 1,000                                         | eco-signoff-2  |
+| Last probe to texel, no contention     | <= 16 cycles      | 10                                             | signoff-7 | 10                                            | eco-signoff-2  |
+| Mutants caught, all / control          | 85% / 70%         | 100% / 100% (30 of 30, one equivalent; 20 of 20) | signoff-7 | 100% / 100% (30 of 30, one equivalent; 20 of 20) | eco-signoff-2 |
+| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                | signoff-7 | 99.60% / 99.59%                               | eco-signoff-2  |
+| Setup, func, SS / TT / FF              | >= 0              | +8.3 / +245.3 / +313.3 ps                      | signoff-7 | +1.5 / +246.9 / +317.9 ps                     | eco-signoff-2  |
+| Hold, func, SS / TT / FF               | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.1 / +8.2 / +2.6 ps                        | eco-signoff-2  |
+| Setup, shift, SS / TT / FF             | >= 0              | +1,102.1 / +1,146.6 / +1,171.2 ps              | signoff-7 | +1,101.3 / +1,145.9 / +1,170.6 ps             | eco-signoff-2  |
+| Hold, shift, SS / TT / FF              | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.1 / +8.2 / +2.6 ps                        | eco-signoff-2  |
+| Static IR drop, VDD / VSS              | <= 3%             | 1.25% / 1.16% (7.9 / 7.3 mV)                   | signoff-7 | 1.25% / 1.16% (7.9 / 7.3 mV)                  | eco-signoff-2  |
+| DRC markers beyond a stock block       | 0                 | 0 (36 of 150 windows)                          | signoff-7 | **23** (pending)                              | eco-signoff-2  |
+| Router rule markers / LVS              | 0 / clean         | 0 / passes                                     | signoff-7 | **131** (pending) / passes                    | eco-signoff-2  |
+| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)     | signoff-7 | 64.64 mW (56.41 mW in the SRAMs, estimate)    | eco-signoff-2  |
+| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)               | signoff-7 | 14,653 um2, outline unchanged                 | eco-signoff-2  |
+| Placed cells / cell area               | --                | 55,715 / 7,417.6 um2                           | signoff-7 | 55,862 / 7,435.7 um2                          | eco-signoff-2  |
+| ECO cells added / removed / moved      | <= 240 / 160 / 0  | --                                             | --        | 221 / 74 / 0, 0 resized                       | eco-signoff-2  |
+| ECO nets rerouted                      | <= 760            | --                                             | --        | 612                                           | eco-signoff-2  |
+| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 251.4 to 290.5 / 39.2 ps                       | own-4     | 251.2 to 290.4 / 39.2 ps (5,898 sinks)                                         | eco-own-1      |
+| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.3 to 261.5 / 3.2 ps                        | own-4     | REG251.2 to 290.4 / 39.2 ps (5,898 sinks)                                      | eco-own-1      |
+| SLVT share of cells                    | <= 32%            | 11.12%                                         | own-4     | 11.13%                                        | eco-own-1      |
+| Starting utilization                   | 53%               | 52.71%                                         | own-4     | 52.71% (same floorplan)                       | eco-own-1      |
+| Scan enable through a column of four   | <= 6,500 ps       | 4,338.5 ps (extracted)                         | own-4     | 4,338.5 ps (extracted)                                         | eco-own-1      |
+| Shift-mode hold between the clocks, FF | >= 0              | +3.2 ps (reg_clk into clk)                     | own-4     | +3.5 ps (reg_clk into clk)                                       | eco-own-1      |
+| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)           | own-4     | 0 (18,808 bits; 1,024 at the fourth)                                        | eco-own-1      |
+| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                       | own-4     | 16 of 16 (release 1.0's RTL)                  | eco-own-1      |
+| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps (both modes)             | views-5   | 0.34 / 0.34 / 0.33 ps (both modes)                                      | eco-views-1    |
+| LEF abstract against the layout        | agrees            | 6 of 6                                         | views-5   | 6 of 6, and equal to release 1.0's                                         | eco-views-1    |
+| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / setup +876.7 ps, hold +11.3 ps | column-5 | 77 of 77 pins, 47 of 47 straps / setup +874.2 ps, hold +11.4 ps                         | eco-column-1   |
+| Synthesized cells (size check)         | <= 156,000        | 52,334                                         | signoff-7 | 52,558                                        | eco-signoff-2  |
 
-Every figure meets its limit. The setup and hold rows are the worst paths of
-the whole run at each corner; `runs/release-2.rst` gives them with the
-release run, which read the same figures.
+Every figure of release 1.0 meets its limit. Release 1.1 misses the two in
+bold, which `signoff/pending` lists. The setup and hold rows are the worst
+paths of the whole run at each corner. Setup at SS lost 6.8 ps in release
+1.1 on release 1.0's worst path, whose head slot register and an inverter of
+it each feed a new cone through an isolation buffer (`runs/eco-1.rst`).
 
 ## Layout of the repository
 
@@ -96,7 +125,8 @@ release run, which read the same figures.
 | `scripts/`     | generators and the project's own checks                           |
 | `signoff/`     | sign-off configuration, locked limits and the pending list        |
 | `doc/`         | specification, interface, design review, integration notes      |
-| `views/`       | hand-off views: LEF abstract and Liberty at SS, TT and FF (generated) |
+| `views/`       | hand-off views: LEF abstract and Liberty at SS, TT and FF (generated); release 1.1's under `views/eco1/` |
+| `eco/`         | ECO 1: patches, cone comparison and the ECO stages                |
 | `runs/`        | run table, run records, `signoff.csv` and the layout pictures     |
 
 ## Tools and commands
@@ -108,10 +138,14 @@ from the committed files.
 
 | Command        | What it does                                                                 |
 |----------------|------------------------------------------------------------------------------|
-| `make test`    | the CI set: lock, design, bench and mutants; unit benches; flow through placement; early sign-off; floorplan check |
+| `make test`    | the CI set: lock, design, bench and mutants of both releases; unit benches; flow through placement; early sign-off; floorplan check |
 | `make place`   | synthesis (ORFS) and the project's stages through placement repair           |
 | `make final`   | clock tree, routing, ECO, fill, final database and GDS                       |
 | `make views`   | LEF, Liberty, netlists, SPEF and SDCs of the final database under `build/views` |
-| `make signoff` | views, the whole `signoff` run on the final database, the project's own checks and the checks of the views |
+| `make eco`     | release 1.1: patched sources, their synthesis, the changed cones and the ECO stages on release 1.0's database |
+| `make eco-views` | the views of the ECO database under `build/eco/views`                     |
+| `make ir-sram` | static IR drop at three SRAM powers, on a database and its sign-off workload |
+| `make pictures`| layout pictures of both releases under `build/pictures`                      |
+| `make signoff` | release 1.0 and release 1.1: views, both `signoff` runs, the project's own checks, the checks of the views and the column, the IR analysis and the pictures |
 
 `.ci/run` installs what is missing and runs `make test`.
