@@ -53,10 +53,11 @@ Release 1.1 is **not signed off**. The sign-off of its database (run
 `eco-signoff-2`) passes 26 checks, setup and hold in both modes at SS, TT and
 FF, LVS, IR drop, equivalence with the patched RTL and its resynthesized
 netlist, the frozen table and the ECO's own targets among them, and fails on
-`routing` (131 router rule markers) and `drc` (23 deck markers). Each marker
-lies between a net that the ECO routed and a wire of release 1.0 that it
-held, in the register-file corner, and is a corner-spacing, end-of-line or
-spacing conflict. Both stand in `signoff/pending` with these figures. Three
+`routing` (131 router rule markers) and `drc` (23 deck markers). Each router
+marker lies between a net that the ECO routed and a wire of release 1.0 that
+it held, in the register-file corner, and is a corner-spacing, end-of-line or
+spacing conflict. The deck markers lie in the same corner and are corner and
+spacing markers too. Both stand in `signoff/pending` with these figures. Three
 ways of routing the changed nets did not close them (`runs/eco-1.rst`),
 and the next attempt is to reroute a window of nets around the change. Its
 `rebuilt` check passed once the views were committed (run `rebuilt-1`). The
