@@ -138,7 +138,11 @@ with ``--record``) gave SIGNOFF FAIL with 26 checks passed. Its lines:
    SIGNOFF FAIL aniso_accumulator_eco1 (not signed off): 26 passed; failed: routing, drc, rebuilt
 
 ``rebuilt`` failed only because the views were not yet committed. With them
-committed it passes 13 of 13 (run ``rebuilt-1``). The figures before and
+committed it passes 13 of 13 (run ``rebuilt-1``). The release run on the
+same database at commit ``7a125c4`` (``release-eco1``, ``--release``, lock
+compared) gave SIGNOFF FAIL with 29 checks passed, the lock, ``rebuilt`` (13
+of 13) and ``record`` (20 of 20) among them, and failed on ``routing`` and
+``drc`` as above. The figures before and
 after the ECO are listed below.
 
 ==================================  ==============================  ==============================

@@ -138,6 +138,7 @@ eco-column-1   eco-views-1  column check         --        --          --       
 eco-own-1      eco-s8-8     own checks           --        --          --        --        --     --          0 of 7 failed: clk 251.2 to 290.4 ps, skew 39.2; reg_clk 259.7 to 262.9; SLVT 11.13%; scan 0 mismatches
 ir-2           eco-signoff-2 own IR analysis     --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%, as ir-1
 pictures-1     clean-2      layout pictures      --        --          --        --        --     --          routed and placement of release 1.0, ECO cells marked on release 1.1
+release-eco1   7a125c4      signoff --release    +1.5      0.0         +2.6      --        131    7,435.7     FAIL: 29 passed (lock, rebuilt 13/13, record 20/20 among them); routing and drc, as eco-signoff-2
 ci-14          232a284      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in about 11 minutes, empty HOME; later commits change records only
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 

@@ -61,9 +61,14 @@ spacing markers too. Both stand in `signoff/pending` with these figures. Three
 ways of routing the changed nets did not close them (`runs/eco-1.rst`),
 and the next attempt is to reroute a window of nets around the change. Its
 `rebuilt` check passed once the views were committed (run `rebuilt-1`). The
-release run of `signoff/aniso_accumulator_eco1.toml` and a `make signoff` of
-a clean checkout at the final commit were not run, since the sign-off does
-not pass.
+release run `signoff run signoff/aniso_accumulator_eco1.toml --release` on
+the same database (run `release-eco1`) gave SIGNOFF FAIL with 29 checks
+passed, the lock, `rebuilt` and `record` among them, and failed on the same
+`routing` and `drc`. A `make signoff` of a clean checkout at the final commit
+was not run as one command: the ECO database was built by `make eco` in a
+clone whose release 1.0 database `make final` had built from an empty
+`build/` (run `clean-2`), and its views, sign-off and own checks were run as
+separate targets there.
 
 What rests on estimates: the SRAM macro has a typical timing view only,
 which every corner uses with a 10% derate either way, and its power is its
