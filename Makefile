@@ -73,7 +73,7 @@ signoff: final eco
 	for log in own-checks check-models eco-own-checks eco-check-models; do \
 	  echo "---- $$log"; grep -v -e "STA-1111" $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
-	for check in check-lef check-column eco-check-lef eco-check-column ir-sram eco-ir-sram pictures; do \
+	for check in eco-check-xstate check-lef check-column eco-check-lef eco-check-column ir-sram eco-ir-sram pictures; do \
 	  echo "---- $$check"; $(MAKE) --no-print-directory $$check || verdict=1; \
 	done; \
 	exit $$verdict
@@ -95,4 +95,4 @@ pictures:
 	  $(PICTURES)/release-1.1/marked.png
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column build/eco
+	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/xcheck_eco build/views build/column build/eco

@@ -91,59 +91,32 @@ eco-patch: $(ECO_PATCH_TCL)
 # ----------------------------------------------------------------------------
 # ECO stages
 # ----------------------------------------------------------------------------
-# The edit stage adds the cones to release 1.0's final database and places
-# them. The wire stage routes only the nets whose pins changed, in a scratch
-# session in which every other wire is held, and the routed nets are spliced
-# into the edited DEF, from which the routed ECO database is read.
+# The edit stage adds the cones to release 1.0's final database, places them
+# and stitches the new registers into the scan chain. The window stage routes
+# the nets whose pins changed together with every signal net around the new
+# cells, while all other wiring stays as release 1.0 left it.
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_SCRIPTS=$(SCRIPTS) ECO_START_DB=$(FINAL_DB) \
-          ECO_START_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef ECO_PATCH=$(ECO_PATCH_TCL)
-ECO_STAGES = $(addprefix $(ECO_DIR)/scripts/,eco_edit.tcl eco_wires.tcl eco_assemble.tcl) $(ECO_DIR)/splice_routes.py
+          ECO_START_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef ECO_PATCH=$(ECO_PATCH_TCL) \
+          ECO_START_CHAIN=$(FLOW_BUILD)/reports/scan_chain.txt
+ECO_STAGES = $(addprefix $(ECO_DIR)/scripts/,eco_edit.tcl eco_window.tcl)
 
 define eco_run
 	@start=$$(date +%s); echo "openroad $(1).tcl"; \
 	$(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/$(1).tcl > $(ECO_FLOW)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/$(1).log; exit 1; }; \
-	grep -h "^$(1): [0-9]" $(ECO_FLOW)/logs/$(1).log || true; \
+	grep -h "^$(1): [0-9a-z]" $(ECO_FLOW)/logs/$(1).log | grep -v "^$(1): removed" || true; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
 $(ECO_STAMPS)/route: $(ECO_PATCH_TCL) FORCE
-	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(FLOW_BUILD)/final/aniso_accumulator.spef $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_STAGES))
-
-# The router applies not every spacing rule against the held special wiring,
-# so each round is spliced, assembled and checked again. A held net in a
-# marker of the router or of that check is released and routed too in the
-# next round, for at most two rounds. The last round's database is kept with
-# any marker left, for the sign-off to judge.
-ECO_REPORTS = $(ECO_FLOW)/reports
-ECO_ROUNDS  = 1 2
+	$(call stamp,$(ECO_PATCH_TCL) $(FINAL_DB) $(FLOW_BUILD)/final/aniso_accumulator.spef \
+	  $(FLOW_BUILD)/reports/scan_chain.txt $(SETUP) $(SCRIPTS)/rvt.tcl $(ECO_STAGES))
 
 $(ECO_ROUTE_DB): $(ECO_STAMPS)/route
 	@mkdir -p $(ECO_FLOW)/logs
+	@rm -f $(ECO_ROUTE_DB)
 	$(call eco_run,eco_edit)
-	@rm -f $(ECO_REPORTS)/eco_released_nets.txt $(ECO_ROUTE_DB)
-	@for round in $(ECO_ROUNDS); do \
-	  start=$$(date +%s); echo "openroad eco_wires.tcl and eco_assemble.tcl, round $$round"; \
-	  $(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_wires.tcl > $(ECO_FLOW)/logs/eco_wires_$$round.log 2>&1 \
-	    || { tail -20 $(ECO_FLOW)/logs/eco_wires_$$round.log; exit 1; }; \
-	  grep -h "^eco_wires: [0-9]" $(ECO_FLOW)/logs/eco_wires_$$round.log; \
-	  cat $(ECO_REPORTS)/eco_touched_nets.txt > $(ECO_REPORTS)/eco_routed_nets.txt; \
-	  if [ -f $(ECO_REPORTS)/eco_released_nets.txt ]; then cat $(ECO_REPORTS)/eco_released_nets.txt >> $(ECO_REPORTS)/eco_routed_nets.txt; fi; \
-	  python3 $(ECO_DIR)/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_wires.def \
-	    $(ECO_REPORTS)/eco_routed_nets.txt $(ECO_FLOW)/eco_routed.def || exit 1; \
-	  $(ECO_ENV) $(OPENROAD) $(ECO_DIR)/scripts/eco_assemble.tcl > $(ECO_FLOW)/logs/eco_assemble_$$round.log 2>&1 \
-	    || { tail -20 $(ECO_FLOW)/logs/eco_assemble_$$round.log; exit 1; }; \
-	  grep -h "^eco_assemble: " $(ECO_FLOW)/logs/eco_assemble_$$round.log; \
-	  echo "round $$round: $$(( $$(date +%s) - start )) s"; \
-	  if grep -q "^eco_wires: 0 DRC markers" $(ECO_FLOW)/logs/eco_wires_$$round.log \
-	     && grep -q "^eco_assemble: 0 markers" $(ECO_FLOW)/logs/eco_assemble_$$round.log; then \
-	    cp $(ECO_FLOW)/5_2_eco_assembled.odb $(ECO_ROUTE_DB); break; \
-	  fi; \
-	  if [ $$round -eq $(lastword $(ECO_ROUNDS)) ]; then \
-	    echo "eco: markers left after the last round"; cp $(ECO_FLOW)/5_2_eco_assembled.odb $(ECO_ROUTE_DB); break; \
-	  fi; \
-	  cat $(ECO_REPORTS)/eco_blocking_nets.txt $(ECO_REPORTS)/eco_check_blocking_nets.txt >> $(ECO_REPORTS)/eco_released_nets.txt; \
-	done
+	$(call eco_run,eco_window)
 
 $(ECO_STAMPS)/final: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(call steps_of,$(ECO_REPAIR_STEPS)))
@@ -207,7 +180,7 @@ eco-check-column:
 
 ECO_CHECKS = CLOCK_CHECK_DB=$(ECO_FINAL_DB) SLVT_CHECK_DB=$(ECO_FINAL_DB) \
              SCAN_CHECK_DB=$(ECO_FINAL_DB) ENABLE_CHECK_DB=$(ECO_FINAL_DB) HOLD_CHECK_DB=$(ECO_FINAL_DB) \
-             CHECK_SPEF=$(ECO_FINAL_SPEF)
+             CHECK_SPEF=$(ECO_FINAL_SPEF) SCAN_CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chain.txt
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
@@ -220,3 +193,10 @@ eco-ir-sram:
 # Lock, design and bench of release 1.1, for CI
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco-bench
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the patched RTL
+# ----------------------------------------------------------------------------
+.PHONY: eco-check-xstate
+eco-check-xstate: eco-src
+	$(ECO_REPO)/scripts/x_check.sh --eco $(ECO_SRC)/rtl/files.abs.f

@@ -2,17 +2,36 @@
 # ============================================================================
 # x_check.sh: four-state reset check of the top level in Icarus
 # ============================================================================
-# Usage: scripts/x_check.sh [file_list]   (default rtl/files.f)
+# Usage: scripts/x_check.sh [--eco] [file_list]
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-file_list=${1:-$repo/rtl/files.f}
-build=$repo/build/xcheck
+
+# Variants
+# Release 1.0 checks the control outputs of rtl/files.f. The ECO variant
+# runs on the patched RTL of build/eco/src and also reads every register
+# after both of its resets.
+variant=release
+if [[ ${1:-} == --eco ]]; then
+  variant=eco
+  shift
+fi
+if [[ $variant == eco ]]; then
+  file_list=${1:-$repo/build/eco/src/rtl/files.abs.f}
+  build=$repo/build/xcheck_eco
+  parameters=(-P xcheck_tb.REGISTER_READS=1)
+  expected=59
+else
+  file_list=${1:-$repo/rtl/files.f}
+  build=$repo/build/xcheck
+  parameters=()
+  expected=16
+fi
 cell_models=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
 fail() {
-  echo "$1"
+  echo "FAIL $1"
   echo "0 passed, 1 failed"
   exit 1
 }
@@ -49,7 +68,7 @@ sources+=("$repo/model/fakeregfile_32x46.sv" "$cell_models")
 # Icarus answers 'sorry' for the specify paths of the kit models, which it
 # ignores, and for constant selects, where a process only wakes more often.
 # Any other 'sorry' means a construct it does not simulate, so it fails.
-iverilog -g2012 -s xcheck_tb -o "$build/xcheck.vvp" "${sources[@]}" > "$build/iverilog.log" 2>&1
+iverilog -g2012 -s xcheck_tb "${parameters[@]}" -o "$build/xcheck.vvp" "${sources[@]}" > "$build/iverilog.log" 2>&1
 status=$?
 grep -v -E "sorry: (ifnone with an edge-sensitive path|constant selects in always_\* processes)" \
   "$build/iverilog.log" > "$build/iverilog.filtered"
@@ -63,12 +82,18 @@ fi
 timeout 600 vvp -n "$build/xcheck.vvp" > "$build/vvp.log" 2>&1
 status=$?
 grep -E "^(PASS|FAIL|UNKNOWN) |passed, " "$build/vvp.log"
-other=$(grep -c -v -E "^(PASS|FAIL|UNKNOWN) |passed, " "$build/vvp.log")
-[[ $other -eq 0 ]] || echo "$other further lines in $build/vvp.log"
 [[ $status -eq 0 ]] || fail "simulation ended with status $status"
+
+# The only other line allowed is the one that $finish prints
+other=$(grep -v -E '^(PASS|FAIL|UNKNOWN) |^[0-9]+ passed, [0-9]+ failed$|: \$finish called at ' "$build/vvp.log")
+if [[ -n $other ]]; then
+  echo "$other" | head -n 10
+  fail "unparsed lines in $build/vvp.log"
+fi
 
 summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/vvp.log" | tail -n 1)
 [[ -n $summary ]] || fail "no result line"
 failed=$(echo "$summary" | awk '{print $3}')
 passed=$(echo "$summary" | awk '{print $1}')
-[[ $failed -eq 0 && $passed -eq 16 ]] || exit 1
+[[ $failed -eq 0 ]] || exit 1
+[[ $passed -eq $expected ]] || fail "$passed passed where the $variant variant expects $expected"

@@ -1,14 +1,19 @@
 // ============================================================================
-// xcheck_tb.sv: four-state check of control outputs after reset
+// xcheck_tb.sv: four-state check of outputs and registers after reset
 // ============================================================================
 
 `timescale 1ns/1ps
 
-module xcheck_tb;
+module xcheck_tb #(
+  parameter bit REGISTER_READS = 1'b0
+);
 
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES   = 24;
+  localparam int ACK_CYCLES   = 32;
   localparam int CONTROLS     = 8;
+  localparam int WATCHED      = REGISTER_READS ? CONTROLS + 1 : CONTROLS;
+  localparam int REGISTERS    = 10;
 
   // ==========================================================================
   // Clocks and inputs
@@ -115,11 +120,14 @@ module xcheck_tb;
   // Checks
   // ==========================================================================
 
-  wire [CONTROLS-1:0] control = {desc_ready, probe0_ready, probe1_ready, texel_valid,
-                                 credit_valid, chain_out_req, chain_out_ack, scan_enable_out};
+  // Any unknown bit of the read data makes its reduction unknown
+  wire [CONTROLS:0] control = {^chain_out_rdata,
+                               desc_ready, probe0_ready, probe1_ready, texel_valid,
+                               credit_valid, chain_out_req, chain_out_ack, scan_enable_out};
 
   function automatic string control_name(input int index);
     case (index)
+      8:       return "chain_out_rdata";
       7:       return "desc_ready";
       6:       return "probe0_ready";
       5:       return "probe1_ready";
@@ -131,7 +139,7 @@ module xcheck_tb;
     endcase
   endfunction
 
-  reg [CONTROLS-1:0] unknown_seen = '0;
+  reg [WATCHED-1:0]  unknown_seen = '0;
   bit                sampling     = 1'b0;
   int                passed       = 0;
   int                failed       = 0;
@@ -140,9 +148,11 @@ module xcheck_tb;
   // settled after each edge of either clock.
   always @(negedge clk or negedge reg_clk) begin
     if (sampling) begin
-      for (int i = 0; i < CONTROLS; i++) begin
+      for (int i = 0; i < WATCHED; i++) begin
         if (control[i] !== 1'b0 && control[i] !== 1'b1) begin
-          if (!unknown_seen[i]) begin
+          if (!unknown_seen[i] && i == CONTROLS) begin
+            $display("UNKNOWN %s is %h at %0t", control_name(i), chain_out_rdata, $time);
+          end else if (!unknown_seen[i]) begin
             $display("UNKNOWN %s is %b at %0t", control_name(i), control[i], $time);
           end
           unknown_seen[i] = 1'b1;
@@ -152,7 +162,7 @@ module xcheck_tb;
   end
 
   task automatic score(input string phase);
-    for (int i = 0; i < CONTROLS; i++) begin
+    for (int i = 0; i < WATCHED; i++) begin
       if (unknown_seen[i]) begin
         failed++;
         $display("FAIL %s %s", control_name(i), phase);
@@ -162,6 +172,138 @@ module xcheck_tb;
       end
     end
     unknown_seen = '0;
+  endtask
+
+  // ==========================================================================
+  // Register reads
+  // ==========================================================================
+
+  function automatic string register_name(input int index);
+    case (index)
+      0:       return "CONTROL";
+      1:       return "SLOT_LIMIT";
+      2:       return "STATUS";
+      3:       return "DESCRIPTORS";
+      4:       return "PROBES";
+      5:       return "TEXELS";
+      6:       return "CONFLICTS";
+      7:       return "STALLS";
+      8:       return "ERRORS";
+      default: return "ERROR_INFO";
+    endcase
+  endfunction
+
+  function automatic logic [5:0] register_address(input int index);
+    case (index)
+      0:       return 6'h00;
+      1:       return 6'h01;
+      2:       return 6'h02;
+      default: return 6'(index + 1);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset_value(input int index);
+    return (index == 1) ? 32'd64 : 32'd0;
+  endfunction
+
+  // Chain master
+  // The instance field of the address is strap_id, so 0. Inputs change at
+  // the falling edge of reg_clk and chain_out_* is sampled there too.
+  task automatic chain_access(input bit write, input logic [5:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output string problem);
+    int cycles;
+
+    problem = "";
+    @(negedge reg_clk);
+    chain_in_write = write;
+    chain_in_addr  = {2'b00, address};
+    chain_in_wdata = write_data;
+    chain_in_req   = 1'b1;
+
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (chain_out_ack !== 1'b1 && cycles < ACK_CYCLES);
+    read_data = chain_out_rdata;
+    if (chain_out_ack !== 1'b1) begin
+      problem = $sformatf("no acknowledge in %0d cycles", ACK_CYCLES);
+    end
+
+    chain_in_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (chain_out_ack !== 1'b0 && cycles < ACK_CYCLES);
+    if (chain_out_ack !== 1'b0 && problem == "") begin
+      problem = "acknowledge still high";
+    end
+
+    chain_in_write = 1'b0;
+    chain_in_addr  = 8'd0;
+    chain_in_wdata = 32'd0;
+  endtask
+
+  task automatic report(input string line, input string problem);
+    if (problem == "") begin
+      passed++;
+      $display("PASS %s", line);
+    end else begin
+      failed++;
+      $display("FAIL %s, %s", line, problem);
+    end
+  endtask
+
+  task automatic check_read(input string name, input logic [5:0] address, input logic [31:0] expected,
+                            input string phase);
+    logic [31:0] data;
+    string       problem;
+
+    chain_access(1'b0, address, 32'd0, data, problem);
+    if (problem == "" && (^data) === 1'bx) begin
+      problem = "unknown bits";
+    end else if (problem == "" && data !== expected) begin
+      problem = $sformatf("expected 0x%h", expected);
+    end
+    report($sformatf("%s read 0x%h %s", name, data, phase), problem);
+  endtask
+
+  task automatic check_write(input string name, input logic [5:0] address, input logic [31:0] value,
+                             input string phase);
+    logic [31:0] data;
+    string       problem;
+
+    chain_access(1'b1, address, value, data, problem);
+    if (problem == "" && data !== 32'd0) begin
+      problem = $sformatf("read data 0x%h", data);
+    end
+    report($sformatf("%s write 0x%h %s", name, value, phase), problem);
+  endtask
+
+  task automatic read_registers(input string phase);
+    for (int i = 0; i < REGISTERS; i++) begin
+      check_read(register_name(i), register_address(i), register_reset_value(i), phase);
+    end
+  endtask
+
+  // State before the second reset
+  // A probe for a free slot is a protocol error, which sets ERROR_INFO and
+  // two counters, and SLOT_LIMIT is moved off its reset value. The second
+  // reset must then restore every register.
+  localparam logic [5:0] ERROR_SLOT = 6'd3;
+
+  task automatic leave_reset_state();
+    @(negedge clk);
+    probe0_slot  = ERROR_SLOT;
+    probe0_valid = 1'b1;
+    @(negedge clk);
+    probe0_valid = 1'b0;
+    probe0_slot  = 6'd0;
+
+    check_write("SLOT_LIMIT", 6'h01, 32'd5, "before second reset");
+    check_read("SLOT_LIMIT", 6'h01, 32'd5, "before second reset");
+    check_read("ERROR_INFO", 6'h0A, {18'd0, ERROR_SLOT, 5'd0, 2'd2, 1'b1}, "before second reset");
   endtask
 
   // ==========================================================================
@@ -180,10 +322,35 @@ module xcheck_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     repeat (RUN_CYCLES) @(posedge reg_clk);
+    if (REGISTER_READS) begin
+      read_registers("after reset");
+      leave_reset_state();
+    end
     @(negedge reg_clk);
     #1;
     sampling = 1'b0;
     score("after reset");
+
+    // Second reset
+    // Sampling starts as the pins fall, because every register is known by now.
+    if (REGISTER_READS) begin
+      sampling = 1'b1;
+      @(negedge reg_clk);
+      rst_n     = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (RESET_CYCLES) @(posedge reg_clk);
+      score("in second reset");
+
+      @(negedge reg_clk);
+      rst_n     = 1'b1;
+      reg_rst_n = 1'b1;
+      repeat (RUN_CYCLES) @(posedge reg_clk);
+      read_registers("after second reset");
+      @(negedge reg_clk);
+      #1;
+      sampling = 1'b0;
+      score("after second reset");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -183,6 +183,14 @@ set new_insts {}
 set new_registers {}
 foreach entry $eco_cells {
   lassign $entry name master_name kind pins
+  # A register becomes the scan flop of its drive and threshold, as in the
+  # scan_swap stage, and joins the chain below
+  if {$kind eq "register"} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
+      error "eco_edit: register $name is a $master_name, which has no scan twin"
+    }
+    set master_name SDFHx${drive}_ASAP7_75t_$vt
+  }
   set master [$db findMaster $master_name]
   if {$kind eq "register"} {
     set inst_name [db_name $name]
@@ -378,6 +386,92 @@ dict for {name inst} $new_registers {
   dict set touched_nets [$clock_net getName] $clock_net
   puts "eco_edit: $name clocked from [$clock_net getName] beside [$best getName]"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chain
+# ----------------------------------------------------------------------------
+# The new registers are scan flops on the clk tree, so they join the clk
+# segment of release 1.0's chain (scan_in, clk flops, lockup latch, reg_clk
+# flops, lockup latch, scan_out). They go in as one run after the clk chain
+# flop nearest to their centre, in nearest-neighbour order from it, and take
+# the scan enable net of the flop that followed it. The chain ports, the
+# lockup latches and every other link stay as they were.
+set file [open $::env(ECO_START_CHAIN)]
+set chain [split [string trim [read $file]] "\n"]
+close $file
+set lockup_index [lsearch -exact $chain scan_lockup_clk]
+if {[lindex $chain 0] ne "scan_in" || [lindex $chain end] ne "scan_out" || $lockup_index < 3} {
+  error "eco_edit: $::env(ECO_START_CHAIN) is no chain record of release 1.0"
+}
+set centre_x 0
+set centre_y 0
+dict for {name inst} $new_registers {
+  lassign [$inst getLocation] x y
+  incr centre_x $x
+  incr centre_y $y
+}
+set centre_x [expr {$centre_x / [dict size $new_registers]}]
+set centre_y [expr {$centre_y / [dict size $new_registers]}]
+set best_index -1
+set best_distance 1e12
+for {set index 1} {$index < $lockup_index - 1} {incr index} {
+  set inst [$block findInst [lindex $chain $index]]
+  if {$inst eq "NULL"} {
+    error "eco_edit: chain element [lindex $chain $index] is not in the start database"
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance < $best_distance} {
+    set best_index $index
+    set best_distance $distance
+  }
+}
+set after  [$block findInst [lindex $chain $best_index]]
+set before [$block findInst [lindex $chain [expr {$best_index + 1}]]]
+
+set order {}
+set left [dict keys $new_registers]
+lassign [$after getLocation] x y
+while {[llength $left] > 0} {
+  set best ""
+  set best_distance 1e12
+  foreach name $left {
+    lassign [[dict get $new_registers $name] getLocation] other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  lappend order $best
+  set left [lsearch -all -inline -not -exact $left $best]
+  lassign [[dict get $new_registers $best] getLocation] x y
+}
+
+# The net into the next flop's SI may pass shift-mode hold buffers from the
+# chain flop before; the run of new flops takes it over as it is
+set scan_net [[$before findITerm SI] getNet]
+set enable_net [[$before findITerm SE] getNet]
+if {$scan_net eq "NULL" || $enable_net eq "NULL"} {
+  error "eco_edit: [$before getName] has no scan input or enable net"
+}
+dict set touched_nets [$scan_net getName] $scan_net
+dict set touched_nets [$enable_net getName] $enable_net
+[$before findITerm SI] disconnect
+foreach name $order {
+  set inst [dict get $new_registers $name]
+  [$inst findITerm SI] connect $scan_net
+  [$inst findITerm SE] connect $enable_net
+  set scan_net [[$inst findITerm QN] getNet]
+}
+[$before findITerm SI] connect $scan_net
+
+set file [open [stage_report scan_chain.txt] w]
+puts $file [join [concat [lrange $chain 0 $best_index] $order [lrange $chain [expr {$best_index + 1}] end]] "\n"]
+close $file
+puts "eco_edit: [llength $order] scan flops stitched after [$after getName], before [$before getName],\
+  enable [$enable_net getName]; chain of [expr {[llength $chain] - 4 + [llength $order]}] flops"
+
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -485,8 +579,8 @@ puts "eco_edit: $crossing nets with wires over new cells on [join $inner_layers 
 # ----------------------------------------------------------------------------
 # Nets to route
 # ----------------------------------------------------------------------------
-# Only the nets whose pins changed lose their wiring. eco_wires.tcl routes
-# them with every other wire held.
+# The nets whose pins changed lose their wiring here, and eco_window.tcl
+# routes them with the nets around the new cells.
 dict for {name net} $new_nets {
   dict set touched_nets $name $net
 }
@@ -506,5 +600,4 @@ foreach name [dict keys $new_insts] {
 }
 close $file
 
-write_db  [stage_db 5_1_eco_edit]
-write_def $build_dir/eco_edit.def
+write_db [stage_db 5_1_eco_edit]
