@@ -96,52 +96,81 @@ puts "eco_window: window [expr {$window_x0 / 1000.0}] [expr {$window_y0 / 1000.0
   [expr {$window_x1 / 1000.0}] [expr {$window_y1 / 1000.0}] um"
 puts "eco_window: $touched nets with changed pins, $window signal nets of the window, $clocks clock nets kept"
 
-set file [open [stage_report eco_routed_nets.txt] w]
-puts $file [join [dict keys $routed] "\n"]
-close $file
-
 # ----------------------------------------------------------------------------
-# Guides
+# Routing passes
 # ----------------------------------------------------------------------------
 # The database still holds release 1.0's guides, and the router rips up and
-# reroutes every net that has guides. They are cleared, and global routing
-# gives guides only to the nets without wires.
-foreach net [$block getNets] {
-  $net clearGuides
-}
-
+# reroutes every net that has guides. They are cleared before each pass, and
+# global routing gives guides only to the nets without wires. A marker that
+# the first pass leaves on a net that kept its wiring, such as a clock net
+# beside a new flop, releases that net into a second pass, in which every
+# other wire stays.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.25
-global_route -congestion_iterations 100 -verbose
+set_thread_count 10
 
-set guided 0
-foreach net [$block getNets] {
-  if {[llength [$net getGuides]] > 0} {
-    if {![dict exists $routed [$net getName]]} {
-      error "eco_window: global routing gave guides to [$net getName], which keeps its wiring"
+proc route_pass {pass} {
+  global block routed
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  global_route -congestion_iterations 100 -verbose
+  set guided 0
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      if {![dict exists $routed [$net getName]]} {
+        error "eco_window: global routing gave guides to [$net getName], which keeps its wiring"
+      }
+      incr guided
     }
-    incr guided
+  }
+  puts "eco_window: pass $pass, $guided nets with guides"
+
+  # The router stops at its last iteration, since the markers it cannot clear
+  # settle within five
+  set report [stage_report eco_detail_route_$pass.drc.rpt]
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
+  set markers {}
+  if {[file exists $report]} {
+    set file [open $report]
+    set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
+    close $file
+  }
+  return $markers
+}
+
+set markers [route_pass 1]
+puts "eco_window: pass 1, [llength $markers] markers"
+
+set released {}
+foreach marker $markers {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"[" "\\[" "]" "\\]"} $name]]
+    }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $routed [$net getName]]} {
+      dict set released [$net getName] $net
+    }
   }
 }
-puts "eco_window: $guided nets with guides"
+puts "eco_window: [dict size $released] nets with kept wiring in the markers: [dict keys $released]"
 
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-set_thread_count 8
-detailed_route \
-  -output_drc [stage_report eco_detail_route.drc.rpt] \
-  -droute_end_iter 64 \
-  -verbose 1
-
-set markers 0
-if {[file exists [stage_report eco_detail_route.drc.rpt]]} {
-  set file [open [stage_report eco_detail_route.drc.rpt]]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
+if {[llength $markers] > 0 && [dict size $released] > 0} {
+  dict for {name net} $released {
+    odb::dbWire_destroy [$net getWire]
+    dict set routed $name 1
+  }
+  set markers [route_pass 2]
+  puts "eco_window: pass 2, [llength $markers] markers"
 }
-puts "eco_window: $markers DRC markers"
+
+set file [open [stage_report eco_routed_nets.txt] w]
+puts $file [join [dict keys $routed] "\n"]
+close $file
+puts "eco_window: [dict size $routed] nets routed, [llength $markers] DRC markers"
 
 write_db [stage_db 5_2_detail_route]
