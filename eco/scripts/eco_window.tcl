@@ -103,13 +103,13 @@ puts "eco_window: $touched nets with changed pins, $window signal nets of the wi
 # reroutes every net that has guides. They are cleared before each pass, and
 # global routing gives guides only to the nets without wires. A marker that
 # the first pass leaves on a net that kept its wiring, such as a clock net
-# beside a new flop, releases that net into a second pass, in which every
-# other wire stays.
+# beside a new flop, releases that net into a second pass together with the
+# routed nets of those markers, while every other wire stays.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.25
-set_thread_count 10
+set_thread_count 14
 
 proc route_pass {pass} {
   global block routed
@@ -128,11 +128,11 @@ proc route_pass {pass} {
   }
   puts "eco_window: pass $pass, $guided nets with guides"
 
-  # The router stops at its last iteration, since the markers it cannot clear
-  # settle within five
+  # The markers that the router cannot clear settle within six iterations,
+  # and its later stubborn-tile iterations took over 30 GB without a change
   set report [stage_report eco_detail_route_$pass.drc.rpt]
   file delete $report
-  detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 6 -verbose 1
   set markers {}
   if {[file exists $report]} {
     set file [open $report]
@@ -152,16 +152,20 @@ foreach marker $markers {
     if {$net eq "NULL"} {
       set net [$block findNet [string map {"[" "\\[" "]" "\\]"} $name]]
     }
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $routed [$net getName]]} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set released [$net getName] $net
     }
   }
 }
-puts "eco_window: [dict size $released] nets with kept wiring in the markers: [dict keys $released]"
+set kept [llength [lmap name [dict keys $released] {expr {[dict exists $routed $name] ? [continue] : $name}}]]
+puts "eco_window: [dict size $released] nets in the markers, $kept of them with kept wiring:\
+  [dict keys $released]"
 
 if {[llength $markers] > 0 && [dict size $released] > 0} {
   dict for {name net} $released {
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     dict set routed $name 1
   }
   set markers [route_pass 2]
