@@ -94,11 +94,12 @@ eco-patch: $(ECO_PATCH_TCL)
 # The edit stage adds the cones to release 1.0's final database, places them
 # and stitches the new registers into the scan chain. The window stage routes
 # the nets whose pins changed together with every signal net around the new
-# cells, while all other wiring stays as release 1.0 left it.
+# cells, while all other wiring stays as release 1.0 left it. The setup stage
+# swaps cells of paths that the reroute made critical to faster twins.
 ECO_ENV = FLOW_BUILD=$(ECO_FLOW) FLOW_SCRIPTS=$(SCRIPTS) ECO_START_DB=$(FINAL_DB) \
           ECO_START_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef ECO_PATCH=$(ECO_PATCH_TCL) \
           ECO_START_CHAIN=$(FLOW_BUILD)/reports/scan_chain.txt
-ECO_STAGES = $(addprefix $(ECO_DIR)/scripts/,eco_edit.tcl eco_window.tcl)
+ECO_STAGES = $(addprefix $(ECO_DIR)/scripts/,eco_edit.tcl eco_window.tcl eco_extract.tcl eco_setup.tcl)
 
 define eco_run
 	@start=$$(date +%s); echo "openroad $(1).tcl"; \
@@ -117,6 +118,8 @@ $(ECO_ROUTE_DB): $(ECO_STAMPS)/route
 	@rm -f $(ECO_ROUTE_DB)
 	$(call eco_run,eco_edit)
 	$(call eco_run,eco_window)
+	$(call eco_run,eco_extract)
+	$(call eco_run,eco_setup)
 
 $(ECO_STAMPS)/final: $(ECO_ROUTE_DB) FORCE
 	$(call stamp,$(ECO_ROUTE_DB) $(SETUP) $(SCRIPTS)/rvt.tcl $(call steps_of,$(ECO_REPAIR_STEPS)))

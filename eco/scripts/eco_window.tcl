@@ -177,4 +177,4 @@ puts $file [join [dict keys $routed] "\n"]
 close $file
 puts "eco_window: [dict size $routed] nets routed, [llength $markers] DRC markers"
 
-write_db [stage_db 5_2_detail_route]
+write_db [stage_db 5_2_eco_window]
