@@ -350,3 +350,80 @@ analyses.
        as the run record ``runs/eco-1.rst`` notes.
      - run ``signoff-7``
      - open, for the next implementation
+
+5. Review of Release 1.1
+========================
+
+The findings of a review of release 1.1 as recorded at commit ``fd18b81``
+are listed below. The fixes change only the ECO stages, its configuration
+and the project's own checks, and release 1.0 stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R5-1
+     - The ECO database fails ``routing`` (131 router markers) and ``drc``
+       (23 deck markers) in the register-file corner, and only two of the
+       three routing methods tried ran to an outcome. The router does not
+       apply every spacing rule against held special wiring, and held
+       regular wiring without guides left it no room in a full corner.
+     - major
+     - ``eco/scripts/eco_window.tcl`` routes the nets whose pins changed
+       together with every signal net that has a pin or a wire within 3 um
+       of the new cells (8,568 nets), as regular nets with guides, while
+       every other net keeps its wiring as a regular routed net. Nets that
+       kept their wiring and stand in a marker of the first pass are routed
+       again in a second pass. The goal ``nets_rerouted`` was raised to
+       9,300 from the counted window before the run.
+     - sign-off ``routing``, ``drc``, ``frozen``; runs ``eco-s8-9`` to ``eco-s8-11``, ``eco-signoff-3``
+     - closed in ``eco-signoff-3`` (0 router and 0 deck markers); the clean make signoff is open (R5-5)
+   * - R5-2
+     - The 19 ERROR_INFO registers are plain flip-flops outside the scan
+       chain, so they and their cones cannot be tested by scan.
+     - major
+     - ``eco_edit.tcl`` maps them to ``SDFHx1`` and stitches them as one run
+       into the ``clk`` segment after the chain flop nearest to their
+       centre, with that segment's scan enable net. The chain grows from
+       5,928 to 5,947 flops, and ``make eco-own-checks`` shifts the longer
+       chain from the ECO's own chain record.
+     - ``make eco-own-checks`` (scan shift); sign-off ``slack`` in shift mode
+     - stitched in ``eco-s8-11``; the scan shift of the longer chain on its database is given in ``runs/eco-1.rst``
+   * - R5-3
+     - The four-state check reads release 1.0's RTL only.
+     - minor
+     - ``scripts/x_check.sh --eco`` runs the same testbench on the patched
+       RTL and also reads the ten registers over the register chain after
+       each of two resets, every bit known and each at its reset value
+       (``make eco-check-xstate``, part of ``make signoff``). It fails on a
+       copy of the patched RTL without ERROR_INFO's reset (54 passed, 5
+       failed).
+     - ``make eco-check-xstate``
+     - closed (``xcheck-eco-1``, 59 of 59)
+   * - R5-4
+     - The frozen check counts 612 rerouted nets against 547 that the ECO
+       routed, and the other 65 were not traced.
+     - minor
+     - ``eco/rerouted_nets.py`` compares the nets of two routed DEFs and
+       sorts the changed ones by cause. On the DEFs of ``eco-signoff-2`` it
+       counts 612, as the check does: 538 of the 547 routed nets changed (9
+       came back exactly as they were), and the other 74 are nets of the
+       removed cells, 65 with every pin on a removed cell and 9 from a
+       removed gate to a ``read_hold`` input that moved to a new net. No net
+       changed through fill or supply.
+     - run ``nets-1``; ``eco-signoff-3`` counts 7,450
+     - closed
+   * - R5-5
+     - Release 1.1's records come from make targets run one by one in a
+       fast-forwarded clone.
+     - minor
+     - One ``make signoff`` of a clean checkout builds release 1.0 and the
+       ECO and signs off both, with every own check.
+     - ``make signoff`` of a clean checkout
+     - open, not yet run

@@ -586,8 +586,11 @@ section 5.5) by an ECO on release 1.0's routed database. Its outline, pins,
 pin order, keep-out and supply straps are those of release 1.0, and so are
 the placement of every cell that release 1.0 kept, the chains and the clock
 tree, whose leaf nets of the register file gain the 19 new registers. The
-new registers are not on the scan chain, so the chain and its length are
-those of release 1.0.
+new registers are scan flops in the ``clk`` segment of the chain, stitched
+as one run after ``u_register_chain.read_hold[0]``. The chain of release
+1.1 holds 5,947 flops (5,871 on ``clk`` and 76 on ``reg_clk``) and the two
+lockup latches, against 5,928 flops in release 1.0, so a column of four
+shifts 23,788 flops. Patterns must be generated from release 1.1's netlist.
 
 The ECO's views are written by ``make eco-views`` under ``build/eco/views``
 and committed under ``views/eco1/``. ``make eco-check-lef`` holds its LEF
@@ -596,17 +599,17 @@ figures below are those of the ECO database of run ``eco-s8-8``.
 
 The figures that integration reads are listed below.
 
-==========================================  =============================  =============================
-Figure                                      Release 1.0                    Release 1.1
-==========================================  =============================  =============================
-LEF abstract                                ``views/aniso_accumulator.lef``  equal, line for line
-clk insertion at SS, extracted              251.4 to 290.5 ps              251.2 to 290.4 ps
-reg_clk insertion at SS, extracted          258.3 to 261.5 ps              259.7 to 262.9 ps
-shift-mode hold, reg_clk into clk, FF       +3.2 ps                        +3.5 ps
-column of four, worst setup / hold          +876.7 / +11.3 ps              +874.2 / +11.4 ps
-power on the workload, SS                   64.60 mW                       64.64 mW
-static IR drop, VDD / VSS                   1.25% / 1.16%                  1.25% / 1.16%
-==========================================  =============================  =============================
+==========================================  =================================  =============================
+Figure                                      Release 1.0                        Release 1.1
+==========================================  =================================  =============================
+LEF abstract                                ``views/aniso_accumulator.lef``    equal, line for line
+clk insertion at SS, extracted              251.4 to 290.5 ps                  251.2 to 290.4 ps
+reg_clk insertion at SS, extracted          258.3 to 261.5 ps                  259.7 to 262.9 ps
+shift-mode hold, reg_clk into clk, FF       +3.2 ps                            +3.5 ps
+column of four, worst setup / hold          +876.7 / +11.3 ps                  +874.2 / +11.4 ps
+power on the workload, SS                   64.60 mW                           64.64 mW
+static IR drop, VDD / VSS                   1.25% / 1.16%                      1.25% / 1.16%
+==========================================  =================================  =============================
 
 
 Release 1.1 is not signed off. Its sign-off (run ``eco-signoff-2``) leaves

@@ -25,18 +25,24 @@ database:
 =====================  ==================================================================
 Stage                  Work
 =====================  ==================================================================
-``eco_edit.tcl``       removes the fillers, adds the cone cells and the new registers,
-                       rewires the changed register inputs, removes the dead cells of the
-                       old cones, isolates near-critical nets behind a buffer, places the
-                       new cells with every start cell locked, joins the new registers
-                       to the clock tree, and writes the edited DEF
-``eco_wires.tcl``      routes the nets whose pins changed in a scratch session in which
-                       every other net is held as special wiring, in up to three rounds
-``splice_routes.py``   puts the routed nets into the edited DEF
-``eco_assemble.tcl``   reads the spliced DEF into the routed ECO database
+``eco_edit.tcl``       removes the fillers, adds the cone cells and the new registers as
+                       scan flops, rewires the changed register inputs, removes the dead
+                       cells of the old cones, isolates near-critical nets behind a
+                       buffer, places the new cells with every start cell locked, joins
+                       the new registers to the clock tree and stitches them into the
+                       ``clk`` segment of the scan chain
+``eco_window.tcl``     routes the nets whose pins changed together with every signal net
+                       that has a pin or a wire within 3 um of the new cells, with all
+                       other wiring kept as regular routed nets; a second pass releases
+                       the kept nets that stand in a marker of the first
 extract to final       release 1.0's own scripts: extraction, hold repair by threshold
                        swap in both modes, fill, final database, SPEF and GDS
 =====================  ==================================================================
+
+Until commit ``b91983b`` the routing was done by ``eco_wires.tcl``,
+``splice_routes.py`` and ``eco_assemble.tcl``, which held every other net as
+special wiring in a scratch session from the DEF. Section 2 gives the runs
+of that method and why it was replaced.
 
 2. Runs and Findings
 ====================
@@ -151,7 +157,7 @@ Figure                              Release 1.0 (signoff-7)         Release 1.1 
 cells added / removed / resized     --                              221 / 74 / 0
 cells moved / nets rerouted         --                              0 / 612
 placed cells, cell area             55,715, 7,417.6 um2             55,862, 7,435.7 um2
-setup func SS / TT / FF             +8.3 / +245.3 / +313.3 ps       +1.5 / +246.9 / +317.9 ps
+setup func SS / TT / FF             +8.3 / +245.3 / +313.3 ps       +1.5 / +240.0 / +309.8 ps
 hold func SS / TT / FF              +16.0 / +8.2 / +2.7 ps          +16.1 / +8.2 / +2.6 ps
 setup shift SS / TT / FF            +1,102.1 / +1,146.6 / +1,171.2  +1,101.3 / +1,145.9 / +1,170.6
 hold shift SS / TT / FF             +16.0 / +8.2 / +2.7 ps          +16.1 / +8.2 / +2.6 ps
@@ -201,7 +207,84 @@ the second leaves 180 markers after two rounds, and the third reached 154
 after two hours. The next attempt is to route a window of nets around the
 change, which gives up some of the held wiring for a clean layout.
 
-4. For the Next Implementation
+4. Window Routing and Setup Repair
+==================================
+
+The held-wire method was replaced by a windowed reroute (``eco_window.tcl``).
+Every signal net with a pin or a wire within 3 um of the new cells loses its
+wiring and is routed with the nets whose pins changed, 8,991 nets in all,
+while every other net stays a regular routed net without guides. Release
+1.0's guides had to be cleared first: left in the database (run ``win-1``),
+they gave 546,519 guides and the router would have rerouted every net. The
+new registers also became scan flops in the ``clk`` segment of the chain
+(5,947 flops). The router's markers per iteration in the first pass were:
+
+.. code-block:: text
+
+   eco_window: 423 nets with changed pins, 8568 signal nets of the window, 222 clock nets kept
+   iterations 0 to 5:  6,288   463   272   114   101   98
+   Viol/Layer  M1 M2   Metal Spacing  10 88
+
+The 98 markers stayed through iteration 7 of ``eco-s8-9`` and, in
+``eco-s8-10``, the stubborn-tile iteration 7 reached 31.7 GB without a change.
+Each lies between a clock net that kept its wiring (69 nets, trunks and clock
+gate outputs across the die, 22 markers inside the window) and a supply rail.
+Run ``eco-s8-11`` routed those 69 nets again in a second pass, and the router
+reported the same 98 markers. The sign-off's own router check holds nets with
+a non-default rule to the LEF's spacing and found none of them (run
+``eco-signoff-3``), nor any other marker, and the deck found none.
+
+The reroute cost setup at SS. The flow's timing read -17.3 ps (TNS -242.4 ps)
+on release 1.0's worst path (``head_q[74]`` to ``stage1_color_q[51]``, +8.3 ps
+in release 1.0 and +1.5 ps in ``eco-signoff-2``). ``eco_setup.tcl`` swaps the
+cells of paths within 10 ps at SS to their faster twin of the same outline,
+where their own hold slack at FF stays above 10 ps, so no wire changes: 124
+cells in one round gave +16.6 ps (``eco-setup-1``). Release 1.0's repair
+stages then restored hold with 259 swaps in functional and 70 in shift mode.
+
+.. code-block:: text
+
+   eco_setup: round 1, 50 endpoints within 10.0 ps, 124 cells swapped, setup 16.6 ps, hold -7.9 ps
+   eco: setup WNS 13.2 ps, TNS 0.0 ps, hold WNS 1.3 ps
+   eco_shift: setup WNS 1105.0 ps, TNS 0.0 ps, hold WNS 2.7 ps
+
+The sign-off of that database (``eco-signoff-3``, commit ``6874009``) passed
+28 checks and failed ``routing`` and ``drc`` only because the two pending
+rows of the old markers were still listed, with nothing failing under them.
+They have been removed. Its figures against release 1.0 are listed below.
+
+==================================  ==============================  ==============================
+Figure                              Release 1.0 (signoff-7)         Release 1.1 (eco-signoff-3)
+==================================  ==============================  ==============================
+cells added / removed / resized     --                              221 / 74 / 453
+cells moved / nets rerouted         --                              0 / 7,450
+placed cells, cell area             55,715, 7,417.6 um2             55,862, 7,437.1 um2
+setup func SS / TT / FF             +8.3 / +245.3 / +313.3 ps       +13.2 / +242.1 / +311.0 ps
+hold func SS / TT / FF              +16.0 / +8.2 / +2.7 ps          +16.3 / +7.5 / +1.2 ps
+setup shift SS / TT / FF            +1,102.1 / +1,146.6 / +1,171.2  +1,105.0 / +1,149.2 / +1,173.9
+hold shift SS / TT / FF             +16.0 / +8.2 / +2.7 ps          +16.3 / +7.5 / +1.2 ps
+IR drop VDD                         1.25%                           1.25%
+router markers / DRC beyond stock   0 / 0                           0 / 0
+LVS                                 passes                          passes
+power on the workload, SS           64.60 mW                        64.65 mW
+==================================  ==============================  ==============================
+
+The 453 resized cells are the threshold swaps, whose outline and pins are
+unchanged. The frozen check counts 7,450 rerouted nets against the 9,060
+that the ECO routed, since many came back as they were; all goals are met.
+The TT and FF setup figures of ``eco-signoff-2`` were given as +246.9 and
++317.9 ps in an earlier version of this record, and its report gives +240.0
+and +309.8 ps, as the table of section 3 now shows.
+
+What is still open for release 1.1: the database of ``eco-s8-11`` was built
+in a clone by make targets and by the two new stages run by hand on its
+window database, its views were not yet rebuilt and committed when
+``eco-signoff-3`` ran (its ``rebuilt`` compared the previous ECO views), the
+own checks on it (scan shift of the 5,947-flop chain among them) had not
+finished, and no ``make signoff`` of a clean checkout or release run was
+made. Release 1.1 is therefore not signed off.
+
+5. For the Next Implementation
 ==============================
 
 The worst setup path at SS of release 1.0 (+8.3 ps, ``signoff-7``) runs from

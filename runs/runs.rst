@@ -136,10 +136,18 @@ rebuilt-1      3ddbc87      ECO views            --        --          --       
 eco-views-1    eco-s8-8     ECO views, checks    --        --          --        --        --     --          LEF equal to release 1.0's, lef 6 of 6; models 0.34 / 0.34 / 0.33 ps worst, 0 of 6 failed
 eco-column-1   eco-views-1  column check         --        --          --        --        --     --          7 of 7 sessions pass; setup +874.2 ps, hold +11.4 ps; 77 of 77 pins, 47 of 47 straps
 eco-own-1      eco-s8-8     own checks           --        --          --        --        --     --          0 of 7 failed: clk 251.2 to 290.4 ps, skew 39.2; reg_clk 259.7 to 262.9; SLVT 11.13%; scan 0 mismatches
-ir-2           eco-signoff-2 own IR analysis     --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%, as ir-1
+ir-2           eco-s8-8     own IR analysis      --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%, as ir-1
 pictures-1     clean-2      layout pictures      --        --          --        --        --     --          routed and placement of release 1.0, ECO cells marked on release 1.1
 release-eco1   7a125c4      signoff --release    +1.5      0.0         +2.6      --        131    7,435.7     FAIL: 29 passed (lock, rebuilt 13/13, record 20/20 among them); routing and drc, as eco-signoff-2
 ci-14          232a284      clean-checkout CI    --        --          --        --        --     --          .ci/run passes in about 11 minutes, empty HOME; later commits change records only
+xcheck-eco-1   b91983b      four-state, ECO RTL  --        --          --        --        --     --          59 of 59 on the patched RTL (reads after two resets); 54 and 5 failed on a copy without ERROR_INFO's reset
+nets-1         eco-s8-8     rerouted-net trace   --        --          --        --        --     --          612 nets, as the frozen check: 538 routed by the ECO, 74 of removed cells; 9 routed nets unchanged
+win-1          eco-s8-8     ECO window trial     --        --          --        --        --     --          release 1.0's guides left in the database: 546,519 guides for every net; stopped
+eco-s8-9       b91983b      ECO window route     --        --          --        --        98     --          8,991 nets routed, 8 threads: 6,288, 463, 272, 114, 101, 98, 98, 98 markers; stopped in iteration 8
+eco-s8-10      06f9dbc      ECO window route     --        --          --        --        98     --          same first pass at 10 threads; stubborn-tile iteration 7 at 31.7 GB, 98 markers; stopped
+eco-s8-11      6bd9b28      ECO window route     -17.3     -242.4      -7.9      --        98     --          two passes, 9,060 nets; the 98 markers of DRT on kept clock wires at the rails stay after pass 2
+eco-setup-1    6874009      ECO setup swaps      +13.2     0.0         +1.3      --        --     7,437.1     124 cells to faster twins: -17.3 to +16.6 ps at SS, then release 1.0's repair stages
+eco-signoff-3  6874009      ECO sign-off         +13.2     0.0         +1.2      --        0      7,437.1     28 passed; routing 0 and drc 0 markers, failed only on the two pending rows left in
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
