@@ -262,11 +262,6 @@ Script                                  Target                                  
                                         ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +28.0, +19.3 ps (failed on
                                                                                          ``signoff-0``, -143.4 ps; ``grt-5``, -10.2 ps)
 ``scripts/x_check.sh``                  no control output unknown after reset (Icarus)   16 of 16
-
-The same script with ``--eco`` runs the patched RTL of release 1.1 and also
-reads the ten registers over the register chain after each of two resets,
-every bit known and at its reset value (``make eco-check-xstate``, 59 of 59,
-run ``xcheck-eco-1``).
 ``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      0 mismatches over 18,808 bits of one instance
                                         and a column of four                             and 1,024 at the top of four; failed on a
                                                                                          netlist with a cut scan input
@@ -285,6 +280,11 @@ run ``xcheck-eco-1``).
                                                                                          reference lines and on a ``clk`` reference
                                                                                          20 ps early (-8.7 ps)
 ======================================  ===============================================  =============================================
+
+The same script with ``--eco`` runs the patched RTL of release 1.1 and also
+reads the ten registers over the register chain after each of two resets,
+every bit known and at its reset value (``make eco-check-xstate``, 59 of 59,
+run ``xcheck-eco-1``).
 
 The column check clocks the far side of the column's ends at the reference
 arrival that each view names, and agrees within 0.1 ps with static timing
