@@ -278,9 +278,10 @@ and +309.8 ps, as the table of section 3 now shows.
 
 What is still open for release 1.1: the database of ``eco-s8-11`` was built
 in a clone by make targets and by the two new stages run by hand on its
-window database, its views were not yet rebuilt and committed when
-``eco-signoff-3`` ran (its ``rebuilt`` compared the previous ECO views), the
-own checks on it (scan shift of the 5,947-flop chain among them) had not
+window database, its views were rebuilt only after ``eco-signoff-3`` ran
+(its ``rebuilt`` compared the previous ECO views; the new Liberty views are
+committed, the LEF equals release 1.0's), the model, LEF and column checks
+were not rerun on them, the own checks on it (scan shift of the 5,947-flop chain among them) had not
 finished, and no ``make signoff`` of a clean checkout or release run was
 made. Release 1.1 is therefore not signed off.
 

@@ -55,9 +55,11 @@ Release 1.1 is **not signed off**. The sign-off of its current database
 by hand) finds no router and no deck marker, passes setup and hold in both
 modes at SS, TT and FF, LVS, IR drop, equivalence, the frozen table and the
 ECO's goals, and failed only because the two pending rows of the earlier
-markers were still listed. Those rows are removed. Still open: the ECO views
-of this database are not yet rebuilt and committed, its own checks (the scan
-shift of the 5,947-flop chain among them) have not finished, and neither a
+markers were still listed. Those rows are removed. Its views were then
+rebuilt (LEF equal to release 1.0's) and the Liberty views under
+`views/eco1/` replaced. Still open: its own checks (the scan shift of the
+5,947-flop chain among them) had not finished, the model, LEF and column
+checks were not rerun on the new views, and neither a
 `make signoff` of a clean checkout nor the release run has been made
 (`runs/eco-1.rst`, section 4).
 
