@@ -22,16 +22,16 @@ aniso_accumulator_eco1,bench_probes_per_kcycle,1425
 aniso_accumulator_eco1,bench_single_texels_per_kcycle,1000
 aniso_accumulator_eco1,bench_workload_window_end_ns,17169
 aniso_accumulator_eco1,bench_workload_window_start_ns,2169
-aniso_accumulator_eco1,cell_area_um2,7435.67
+aniso_accumulator_eco1,cell_area_um2,7437.05
 aniso_accumulator_eco1,core_area_um2,14124.3
 aniso_accumulator_eco1,die_area_um2,14653.4
 aniso_accumulator_eco1,excepted_endpoints,584
 aniso_accumulator_eco1,exceptions,22
-aniso_accumulator_eco1,hold_slack_ns,0.002575
+aniso_accumulator_eco1,hold_slack_ns,0.001183
 aniso_accumulator_eco1,max_delays_ns,1.25
 aniso_accumulator_eco1,period_ns,1.25
-aniso_accumulator_eco1,power_mw,64.641
-aniso_accumulator_eco1,setup_slack_ns,0.001452
+aniso_accumulator_eco1,power_mw,64.6548
+aniso_accumulator_eco1,setup_slack_ns,0.013164
 aniso_accumulator_eco1,synth_cells,52558
-aniso_accumulator_eco1,timed_endpoints,25314
-aniso_accumulator_eco1,wire_length_um,295052
+aniso_accumulator_eco1,timed_endpoints,25352
+aniso_accumulator_eco1,wire_length_um,294891
