@@ -337,7 +337,7 @@ analyses.
        cells on one. ``make pictures`` draws release 1.0's final database
        and the ECO database with its new cells marked.
      - ``make pictures``
-     - ``runs/routed.png`` and ``runs/placement.png`` from release 1.0's database (``clean-2``), ``runs/eco1.png`` from release 1.1's (``pictures-1``)
+     - ``runs/routed.png`` and ``runs/placement.png`` from release 1.0's database (``clean-2``), ``runs/eco1.png`` from release 1.1's (``pictures-2``)
    * - R4-3
      - The worst setup path at SS (+8.3 ps, ``u_probe_port0.head_q[74]`` to
        ``u_bank0.stage1_color_q[51]``) spends about 350 ps in a serial string
@@ -383,7 +383,7 @@ and the project's own checks, and release 1.0 stays as it was.
        again in a second pass. The goal ``nets_rerouted`` was raised to
        9,300 from the counted window before the run.
      - sign-off ``routing``, ``drc``, ``frozen``; runs ``eco-s8-9`` to ``eco-s8-11``, ``eco-signoff-3``
-     - closed in ``eco-signoff-3`` (0 router and 0 deck markers); the clean make signoff is open (R5-5)
+     - closed: 0 router and 0 deck markers in ``eco-signoff-3`` and again in ``eco-signoff-4`` (clean ``make signoff``)
    * - R5-2
      - The 19 ERROR_INFO registers are plain flip-flops outside the scan
        chain, so they and their cones cannot be tested by scan.
@@ -394,7 +394,7 @@ and the project's own checks, and release 1.0 stays as it was.
        5,928 to 5,947 flops, and ``make eco-own-checks`` shifts the longer
        chain from the ECO's own chain record.
      - ``make eco-own-checks`` (scan shift); sign-off ``slack`` in shift mode
-     - stitched in ``eco-s8-11``; the scan shift of the longer chain on its database is given in ``runs/eco-1.rst``
+     - closed: ``eco-own-2`` shifts the 5,947-flop chain (18,865 bits) and a column of four (23,788 flops), 0 mismatches; shift hold +1.2 ps at FF in ``eco-signoff-4``
    * - R5-3
      - The four-state check reads release 1.0's RTL only.
      - minor
@@ -426,4 +426,4 @@ and the project's own checks, and release 1.0 stays as it was.
      - One ``make signoff`` of a clean checkout builds release 1.0 and the
        ECO and signs off both, with every own check.
      - ``make signoff`` of a clean checkout
-     - open, not yet run
+     - closed: ``signoff-8`` and ``eco-signoff-4``, one ``make signoff`` of a clone of ``33af841`` with no ``build/``, exit 0 in 3 h 02 min

@@ -595,7 +595,9 @@ shifts 23,788 flops. Patterns must be generated from release 1.1's netlist.
 The ECO's views are written by ``make eco-views`` under ``build/eco/views``
 and committed under ``views/eco1/``. ``make eco-check-lef`` holds its LEF
 to the layout and requires it to equal release 1.0's line for line. The
-figures below are those of the ECO database of run ``eco-s8-8``.
+figures below are those of the ECO database that one ``make signoff`` of a
+clean checkout of commit ``33af841`` built and signed off (runs
+``signoff-8``, ``eco-signoff-4``, ``eco-own-2`` and ``eco-column-2``).
 
 The figures that integration reads are listed below.
 
@@ -603,19 +605,19 @@ The figures that integration reads are listed below.
 Figure                                      Release 1.0                        Release 1.1
 ==========================================  =================================  =============================
 LEF abstract                                ``views/aniso_accumulator.lef``    equal, line for line
-clk insertion at SS, extracted              251.4 to 290.5 ps                  251.2 to 290.4 ps
-reg_clk insertion at SS, extracted          258.3 to 261.5 ps                  259.7 to 262.9 ps
-shift-mode hold, reg_clk into clk, FF       +3.2 ps                            +3.5 ps
-column of four, worst setup / hold          +876.7 / +11.3 ps                  +874.2 / +11.4 ps
-power on the workload, SS                   64.60 mW                           64.64 mW
+clk insertion at SS, extracted              251.4 to 290.5 ps                  253.3 to 290.4 ps
+reg_clk insertion at SS, extracted          258.3 to 261.5 ps                  260.1 to 263.4 ps
+shift-mode hold, reg_clk into clk, FF       +3.2 ps                            +3.1 ps
+column of four, worst setup / hold          +876.7 / +11.3 ps                  +868.1 / +8.4 ps
+scan chain, one instance / column of four   5,928 / 23,712 flops               5,947 / 23,788 flops
+power on the workload, SS                   64.60 mW                           64.65 mW
 static IR drop, VDD / VSS                   1.25% / 1.16%                      1.25% / 1.16%
 ==========================================  =================================  =============================
 
 
-Release 1.1 is not signed off. Its sign-off (run ``eco-signoff-2``) leaves
-131 router markers and 23 deck markers, corner-spacing, end-of-line and
-spacing conflicts between the nets that the ECO routed and release 1.0's
-wiring in the register-file corner, which ``signoff/pending`` lists. The
-views are complete and agree with the layout, so integration can plan with
-them, but the GDS of release 1.1 must not be taped out until those markers
-are cleared.
+Release 1.1 is signed off. The sign-off of that database (run
+``eco-signoff-4``) gave SIGNOFF PASS with no router and no deck marker, and
+the release run ``release-eco2`` gave SIGNOFF PASS with the lock compared.
+The router and deck markers of the earlier ECO database (``eco-signoff-2``)
+were cleared by routing every net around the new cells again
+(``runs/eco-1.rst``, section 4).

@@ -284,7 +284,11 @@ Script                                  Target                                  
 The same script with ``--eco`` runs the patched RTL of release 1.1 and also
 reads the ten registers over the register chain after each of two resets,
 every bit known and at its reset value (``make eco-check-xstate``, 59 of 59,
-run ``xcheck-eco-1``).
+runs ``xcheck-eco-1`` and ``xcheck-eco-2``). The scan shift simulation of
+release 1.1's routed netlist shifts its 5,947-flop chain, the 19 ERROR_INFO
+registers among them, through one instance (18,865 bits) and a column of
+four (23,788 flops), with no mismatch and no unknown bit (run
+``eco-own-2``).
 
 The column check clocks the far side of the column's ends at the reference
 arrival that each view names, and agrees within 0.1 ps with static timing

@@ -131,7 +131,7 @@ with ``--record``) gave SIGNOFF FAIL with 26 checks passed. Its lines:
 .. code-block:: text
 
    PASS  grid         7 of 7 items passed
-   PASS  frozen       7 of 7 items passed
+   PASS  frozen       7 of 7 items passed, 126 s
    PASS  lvs          7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    PASS  slack        36 of 36 items passed
@@ -276,16 +276,94 @@ The TT and FF setup figures of ``eco-signoff-2`` were given as +246.9 and
 +317.9 ps in an earlier version of this record, and its report gives +240.0
 and +309.8 ps, as the table of section 3 now shows.
 
-What is still open for release 1.1: the database of ``eco-s8-11`` was built
-in a clone by make targets and by the two new stages run by hand on its
-window database, its views were rebuilt only after ``eco-signoff-3`` ran
-(its ``rebuilt`` compared the previous ECO views; the new Liberty views are
-committed, the LEF equals release 1.0's), the model, LEF and column checks
-were not rerun on them, the own checks on it (scan shift of the 5,947-flop chain among them) had not
-finished, and no ``make signoff`` of a clean checkout or release run was
-made. Release 1.1 is therefore not signed off.
+At that point release 1.1 was not yet signed off: the database of
+``eco-s8-11`` had been built in a clone by make targets and by the two new
+stages run by hand on its window database, and its views, own checks and a
+``make signoff`` of a clean checkout were still to come. Section 5 gives
+them.
 
-5. For the Next Implementation
+5. Clean Sign-off and Release Run
+=================================
+
+A clone of commit ``33af841`` with no ``build/`` ran ``make signoff`` as one
+command on a new machine (runs ``signoff-8`` and ``eco-signoff-4``). It
+rebuilt release 1.0 from RTL, then the ECO from the patched RTL through
+``eco_edit``, ``eco_window``, ``eco_extract`` and ``eco_setup`` and release
+1.0's repair, fill and final stages, the views of both, both sign-off runs,
+the own checks, the model, LEF and column checks, the IR analysis at three
+SRAM powers and the pictures. It exited 0 after 3 h 02 min (peak 25.5 GB).
+
+Every ECO stage gave the figures of the runs of section 4 line for line,
+with 14 router threads:
+
+.. code-block:: text
+
+   eco_edit: 19 scan flops stitched after u_register_chain.read_hold\[0\]$_SDFFE_PN0P_, before u_register_file.enable$_SDFFE_PN0P_, enable scan_enable_tile_1_8; chain of 5947 flops
+   eco_window: 423 nets with changed pins, 8568 signal nets of the window, 222 clock nets kept
+   eco_window: pass 1, 98 markers
+   eco_window: pass 2, 98 markers
+   eco_window: 9060 nets routed, 98 DRC markers
+   eco_window: 3069 s
+   eco_setup: round 1, 50 endpoints within 10.0 ps, 124 cells swapped, setup 16.6 ps, hold -7.9 ps
+   eco: setup WNS 13.2 ps, TNS 0.0 ps, hold WNS 1.3 ps
+   eco_shift: setup WNS 1105.0 ps, TNS 0.0 ps, hold WNS 2.7 ps
+   final: 55862 cells
+
+The 98 are the router's own markers of section 4, between clock nets with a
+non-default rule and supply rails; the sign-off found none. The rebuilt views
+of both releases equal the committed ones, 13 of 13 files each, and the
+release 1.0 database gave the figures of ``signoff-7``.
+
+.. code-block:: text
+
+   SIGNOFF PASS aniso_accumulator: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS aniso_accumulator_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   make signoff exit 0
+
+The own checks of the ECO database (``eco-own-2``) passed 7 of 7:
+
+.. code-block:: text
+
+   clk_sinks: 5898   clk_insertion 253.3 to 290.4 ps, skew 37.1 ps
+   reg_clk_sinks: 81  reg_clk_insertion 260.1 to 263.4 ps, skew 3.4 ps
+   slvt_share_pct: 11.33
+   start_utilization_pct: 52.71
+   column_output_arrival_ps: 4338.6 (limit 6500.0)
+   shift_hold_reg_clk_to_clk_ff_ps: 3.1 (0 endpoints below 0)
+   single_chain_length: 5947, single_compared_bits: 18865, single_mismatches: 0
+   column_chain_length: 23788, column_compared_bits: 1024, column_mismatches: 0
+   own-checks: 0 of 7 failed
+
+The scan shift simulation (Verilator, 586 s to compile and 708 s to run)
+shifted the 5,947-flop chain of one instance and the 23,788-flop chain of a
+column of four without a mismatch or an unknown bit. The four-state check on
+the patched RTL passed 59 of 59 (``xcheck-eco-2``). The model check found
+its worst difference at 0.34 ps in both modes and releases, the LEF check
+passed 6 of 6 for both (the ECO's LEF equal to release 1.0's), and the
+column check passed every corner and mode, worst +868.1 ps setup and
++8.4 ps hold for release 1.1 (at SS in functional mode and at FF in shift
+mode) against +876.7 and +11.3 ps for release 1.0 (``eco-column-2``,
+``column-6``). The IR analysis of the ECO gave 1.25% on VDD and 1.16% on
+VSS at 5.64 mW per SRAM, as release 1.0's. ``runs/eco1.png`` is redrawn from
+this database, with the 221 new cells marked.
+
+The release run ``release-eco2`` ran ``signoff run
+signoff/aniso_accumulator_eco1.toml --release`` on the databases of that
+clone, from a checkout of the same commit with the lock beside it:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 126 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS aniso_accumulator_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.1 is signed off. ``runs/signoff.csv`` holds the ECO's figures of
+this database (run ``record-eco2``, ``--record``).
+
+6. For the Next Implementation
 ==============================
 
 The worst setup path at SS of release 1.0 (+8.3 ps, ``signoff-7``) runs from

@@ -148,6 +148,18 @@ eco-s8-10      06f9dbc      ECO window route     --        --          --       
 eco-s8-11      6bd9b28      ECO window route     -17.3     -242.4      -7.9      --        98     --          two passes, 9,060 nets; the 98 markers of DRT on kept clock wires at the rails stay after pass 2
 eco-setup-1    6874009      ECO setup swaps      +13.2     0.0         +1.3      --        --     7,437.1     124 cells to faster twins: -17.3 to +16.6 ps at SS, then release 1.0's repair stages
 eco-signoff-3  6874009      ECO sign-off         +13.2     0.0         +1.2      --        0      7,437.1     28 passed; routing 0 and drc 0 markers, failed only on the two pending rows left in
+signoff-8      33af841      clean make signoff   +8.3      0.0         +2.7      --        0      7,417.6     PASS: 29 passed; clone with no build/ on a new machine, make signoff exit 0 in 3 h 02 min (eco-1.rst)
+own-5          signoff-8    own checks           --        --          --        --        --     --          7 of 7 pass, figures equal to own-4's; scan 5,928 flops, 18,808 bits, 0 mismatches
+views-6        signoff-8    views and checks     --        --          --        --        --     --          rebuilt views equal the committed (13 of 13, both releases); models 0.34 ps worst; lef 6 of 6 both
+column-6       signoff-8    column of four       --        --          --        --        --     --          release 1.0: every corner and mode passes, setup +876.7 ps, hold +11.3 ps
+eco-signoff-4  33af841      ECO sign-off         +13.2     0.0         +1.2      --        0      7,437.1     PASS: 30 passed in the same make signoff; figures equal to eco-signoff-3's (eco-1.rst)
+eco-own-2      33af841      own checks           --        --          --        --        --     --          7 of 7 pass: clk 253.3 to 290.4 ps, skew 37.1; SLVT 11.33%; scan 5,947 flops, 18,865 bits, 0 mismatches
+xcheck-eco-2   33af841      four-state, ECO RTL  --        --          --        --        --     --          59 of 59, in the same make signoff
+eco-column-2   33af841      column of four       --        --          --        --        --     --          release 1.1: every corner and mode passes, setup +868.1 ps, hold +8.4 ps (FF, shift)
+ir-3           33af841      own IR analysis      --        --          --        --        --     --          VDD 0.84 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.16%, as ir-1
+pictures-2     33af841      layout pictures      --        --          --        --        --     --          release 1.0 pictures equal the committed; runs/eco1.png redrawn, 221 cells marked
+release-eco2   33af841      signoff --release    +13.2     0.0         +1.2      --        0      7,437.1     PASS: 31 passed, lock compared, on eco-signoff-4's database (eco-1.rst)
+record-eco2    33af841      signoff --record     +13.2     0.0         +1.2      --        0      7,437.1     ECO rows of runs/signoff.csv renewed from eco-signoff-4's database
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose

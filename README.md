@@ -24,7 +24,7 @@ marked in magenta.
 
 | Release | Database                                              | Status        |
 |---------|-------------------------------------------------------|---------------|
-| 1.1     | ECO 1 on release 1.0's routed database            | **not signed off**: views, own checks and a clean `make signoff` open |
+| 1.1     | ECO 1 on release 1.0's routed database, commit `33af841`, built by `make eco` | signed off    |
 | 1.0     | commit `a37a25a`, built from RTL by `make final`      | signed off    |
 
 Release 1.1 adds the first error register ERROR_INFO at address 0x0A
@@ -50,18 +50,18 @@ with `make final` (run `clean-2`), byte for byte equal to that of run
 the project's own checks passing; the release run `release-2` gave SIGNOFF
 PASS with 30 (`runs/release-2.rst`).
 
-Release 1.1 is **not signed off**. The sign-off of its current database
-(run `eco-signoff-3`, built in a clone by `make eco` and two new stages run
-by hand) finds no router and no deck marker, passes setup and hold in both
-modes at SS, TT and FF, LVS, IR drop, equivalence, the frozen table and the
-ECO's goals, and failed only because the two pending rows of the earlier
-markers were still listed. Those rows are removed. Its views were then
-rebuilt (LEF equal to release 1.0's) and the Liberty views under
-`views/eco1/` replaced. Still open: its own checks (the scan shift of the
-5,947-flop chain among them) had not finished, the model, LEF and column
-checks were not rerun on the new views, and neither a
-`make signoff` of a clean checkout nor the release run has been made
-(`runs/eco-1.rst`, section 4).
+Release 1.1 is signed off. A clone of commit `33af841` with no `build/`
+ran `make signoff` as one command on a new machine: it rebuilt release 1.0
+and the ECO from the committed files, gave SIGNOFF PASS on both
+configurations (runs `signoff-8`, 29 passed, and `eco-signoff-4`, 30 passed),
+passed every own check of both releases, the model, LEF and column checks
+of both (the ECO's LEF equal to release 1.0's, the rebuilt views of both
+equal to the committed ones), the IR analysis and the pictures, and exited 0
+after 3 h 02 min. The release run `release-eco2` on that ECO database gave
+SIGNOFF PASS with 31 passed, the lock compared (`runs/eco-1.rst`,
+section 5). Its 98 router markers inside the ECO's own window route lie
+between clock nets with a non-default rule and supply rails; the sign-off's
+router check and the deck find none (section 4 there).
 
 What rests on estimates: the SRAM macro has a typical timing view only,
 which every corner uses with a 10% derate either way, and its power is its
@@ -75,41 +75,40 @@ Each figure names its run in `runs/runs.rst`.
 
 | Target                                 | Limit             | Release 1.0                                    | Run       | Release 1.1                                   | Run            |
 |----------------------------------------|-------------------|------------------------------------------------|-----------|-----------------------------------------------|----------------|
-| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                          | signoff-7 | 1,425                                         | eco-signoff-2  |
-| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                          | signoff-7 | 1,000                                         | eco-signoff-2  |
-| Last probe to texel, no contention     | <= 16 cycles      | 10                                             | signoff-7 | 10                                            | eco-signoff-2  |
-| Mutants caught, all / control          | 85% / 70%         | 100% / 100% (30 of 30, one equivalent; 20 of 20) | signoff-7 | 100% / 100% (30 of 30, one equivalent; 20 of 20) | eco-signoff-2 |
-| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                | signoff-7 | 99.60% / 99.59%                               | eco-signoff-2  |
-| Setup, func, SS / TT / FF              | >= 0              | +8.3 / +245.3 / +313.3 ps                      | signoff-7 | +13.2 / +242.1 / +311.0 ps                    | eco-signoff-3  |
-| Hold, func, SS / TT / FF               | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.3 / +7.5 / +1.2 ps                        | eco-signoff-3  |
-| Setup, shift, SS / TT / FF             | >= 0              | +1,102.1 / +1,146.6 / +1,171.2 ps              | signoff-7 | +1,105.0 / +1,149.2 / +1,173.9 ps             | eco-signoff-3  |
-| Hold, shift, SS / TT / FF              | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.3 / +7.5 / +1.2 ps                        | eco-signoff-3  |
-| Static IR drop, VDD / VSS              | <= 3%             | 1.25% / 1.16% (7.9 / 7.3 mV)                   | signoff-7 | 1.25% / 1.16% (7.9 / 7.3 mV)                  | eco-signoff-2  |
-| DRC markers beyond a stock block       | 0                 | 0 (36 of 150 windows)                          | signoff-7 | 0                                             | eco-signoff-3  |
-| Router rule markers / LVS              | 0 / clean         | 0 / passes                                     | signoff-7 | 0 / passes                                    | eco-signoff-3  |
-| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)     | signoff-7 | 64.64 mW (56.41 mW in the SRAMs, estimate)    | eco-signoff-2  |
-| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)               | signoff-7 | 14,653 um2, outline unchanged                 | eco-signoff-2  |
-| Placed cells / cell area               | --                | 55,715 / 7,417.6 um2                           | signoff-7 | 55,862 / 7,435.7 um2                          | eco-signoff-2  |
-| ECO cells added / removed / moved      | <= 240 / 160 / 0  | --                                             | --        | 221 / 74 / 0, 453 resized (threshold swaps)   | eco-signoff-3  |
-| ECO nets rerouted                      | <= 9,300          | --                                             | --        | 7,450                                         | eco-signoff-3  |
-| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 251.4 to 290.5 / 39.2 ps                       | own-4     | 251.2 to 290.4 / 39.2 ps (5,898 sinks)                                         | eco-own-1      |
-| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.3 to 261.5 / 3.2 ps                        | own-4     | 259.7 to 262.9 / 3.2 ps                       | eco-own-1      |
-| SLVT share of cells                    | <= 32%            | 11.12%                                         | own-4     | 11.13%                                        | eco-own-1      |
-| Starting utilization                   | 53%               | 52.71%                                         | own-4     | 52.71% (same floorplan)                       | eco-own-1      |
-| Scan enable through a column of four   | <= 6,500 ps       | 4,338.5 ps (extracted)                         | own-4     | 4,338.5 ps (extracted)                                         | eco-own-1      |
-| Shift-mode hold between the clocks, FF | >= 0              | +3.2 ps (reg_clk into clk)                     | own-4     | +3.5 ps (reg_clk into clk)                                       | eco-own-1      |
-| Scan shift, one instance and four      | 0 mismatches      | 0 (18,808 bits; 1,024 at the fourth)           | own-4     | 0 (18,808 bits; 1,024 at the fourth)                                        | eco-own-1      |
-| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                       | own-4     | 59 of 59 (patched RTL, register reads)        | xcheck-eco-1   |
-| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps (both modes)             | views-5   | 0.34 / 0.34 / 0.33 ps (both modes)                                      | eco-views-1    |
-| LEF abstract against the layout        | agrees            | 6 of 6                                         | views-5   | 6 of 6, and equal to release 1.0's                                         | eco-views-1    |
-| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / setup +876.7 ps, hold +11.3 ps | column-5 | 77 of 77 pins, 47 of 47 straps / setup +874.2 ps, hold +11.4 ps                         | eco-column-1   |
-| Synthesized cells (size check)         | <= 156,000        | 52,334                                         | signoff-7 | 52,558                                        | eco-signoff-2  |
+| Sustained probe rate                   | >= 1,400 / kcycle | 1,425                                          | signoff-7 | 1,425                                         | eco-signoff-4  |
+| Single-probe texel rate                | >= 1,000 / kcycle | 1,000                                          | signoff-7 | 1,000                                         | eco-signoff-4  |
+| Last probe to texel, no contention     | <= 16 cycles      | 10                                             | signoff-7 | 10                                            | eco-signoff-4  |
+| Mutants caught, all / control          | 85% / 70%         | 100% / 100% (30 of 30, one equivalent; 20 of 20) | signoff-7 | 100% / 100% (30 of 30, one equivalent; 20 of 20) | eco-signoff-4 |
+| Coverage, lines / branches             | 90% / 90%         | 99.56% / 99.56%                                | signoff-7 | 99.60% / 99.59%                               | eco-signoff-4  |
+| Setup, func, SS / TT / FF              | >= 0              | +8.3 / +245.3 / +313.3 ps                      | signoff-7 | +13.2 / +242.1 / +311.0 ps                    | eco-signoff-4  |
+| Hold, func, SS / TT / FF               | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.3 / +7.5 / +1.2 ps                        | eco-signoff-4  |
+| Setup, shift, SS / TT / FF             | >= 0              | +1,102.1 / +1,146.6 / +1,171.2 ps              | signoff-7 | +1,105.0 / +1,149.2 / +1,173.9 ps             | eco-signoff-4  |
+| Hold, shift, SS / TT / FF              | >= 0              | +16.0 / +8.2 / +2.7 ps                         | signoff-7 | +16.3 / +7.5 / +1.2 ps                        | eco-signoff-4  |
+| Static IR drop, VDD / VSS              | <= 3%             | 1.25% / 1.16% (7.9 / 7.3 mV)                   | signoff-7 | 1.25% / 1.16% (7.9 / 7.3 mV)                  | eco-signoff-4  |
+| DRC markers beyond a stock block       | 0                 | 0 (36 of 150 windows)                          | signoff-7 | 0                                             | eco-signoff-4  |
+| Router rule markers / LVS              | 0 / clean         | 0 / passes                                     | signoff-7 | 0 / passes                                    | eco-signoff-4  |
+| Power on the workload, SS              | --                | 64.60 mW (56.41 mW in the SRAMs, estimate)     | signoff-7 | 64.65 mW (56.41 mW in the SRAMs, estimate)    | eco-signoff-4  |
+| Die area                               | <= 14,654 um2     | 14,653 um2 (148.284 x 98.820 um)               | signoff-7 | 14,653 um2, outline unchanged                 | eco-signoff-4  |
+| Placed cells / cell area               | --                | 55,715 / 7,417.6 um2                           | signoff-7 | 55,862 / 7,437.1 um2                          | eco-signoff-4  |
+| ECO cells added / removed / moved      | <= 240 / 160 / 0  | --                                             | --        | 221 / 74 / 0, 453 resized (threshold swaps)   | eco-signoff-4  |
+| ECO nets rerouted                      | <= 9,300          | --                                             | --        | 7,450                                         | eco-signoff-4  |
+| clk insertion / skew at SS, extracted  | <= 350 / 80 ps    | 251.4 to 290.5 / 39.2 ps                       | own-5     | 253.3 to 290.4 / 37.1 ps (5,898 sinks)        | eco-own-2      |
+| reg_clk insertion / skew at SS         | <= 350 / 80 ps    | 258.3 to 261.5 / 3.2 ps                        | own-5     | 260.1 to 263.4 / 3.4 ps                       | eco-own-2      |
+| SLVT share of cells                    | <= 32%            | 11.12%                                         | own-5     | 11.33%                                        | eco-own-2      |
+| Starting utilization                   | 53%               | 52.71%                                         | own-5     | 52.71% (same floorplan)                       | eco-own-2      |
+| Scan enable through a column of four   | <= 6,500 ps       | 4,338.5 ps (extracted)                         | own-5     | 4,338.6 ps (extracted)                        | eco-own-2      |
+| Shift-mode hold between the clocks, FF | >= 0              | +3.2 ps (reg_clk into clk)                     | own-5     | +3.1 ps (reg_clk into clk)                    | eco-own-2      |
+| Scan shift, one instance and four      | 0 mismatches      | 0 (5,928 flops, 18,808 bits; 1,024 at the fourth) | own-5  | 0 (5,947 flops, 18,865 bits; 1,024 at the fourth) | eco-own-2  |
+| Four-state check after reset (Icarus)  | no unknown output | 16 of 16                                       | own-5     | 59 of 59 (patched RTL, register reads)        | xcheck-eco-2   |
+| Views against the layout, SS / TT / FF | <= 10 ps          | 0.34 / 0.34 / 0.33 ps (both modes)             | views-6   | 0.34 / 0.34 / 0.33 ps (both modes)            | views-6        |
+| LEF abstract against the layout        | agrees            | 6 of 6                                         | views-6   | 6 of 6, and equal to release 1.0's            | views-6        |
+| Column of four, abutment / timing      | connects / meets  | 77 of 77 pins, 47 of 47 straps / setup +876.7 ps, hold +11.3 ps | column-6 | 77 of 77 pins, 47 of 47 straps / setup +868.1 ps, hold +8.4 ps | eco-column-2 |
+| Synthesized cells (size check)         | <= 156,000        | 52,334                                         | signoff-7 | 52,558                                        | eco-signoff-4  |
 
-Every figure of release 1.0 meets its limit, and so does every figure of
-release 1.1's current database. The setup and hold rows are the worst paths
-of the whole run at each corner. The own-check rows of release 1.1 marked
-`eco-own-1` are of the earlier ECO database and have not yet been repeated
-on the current one.
+Every figure of both releases meets its limit. The setup and hold rows
+are the worst paths of the whole run at each corner. Runs `signoff-8` and
+`own-5` (the clean `make signoff`) repeated every release 1.0 figure of
+`signoff-7` and `own-4` exactly.
 
 ## Layout of the repository
 
