@@ -11,14 +11,13 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include scripts/column.mk
-include eco/eco.mk
 
 .PHONY: ci test unit bench early signoff pictures clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench eco-bench unit place early flow-check check-utilization check-scan-enable
+ci: bench unit place early flow-check check-utilization check-scan-enable
 
 test: ci
 
@@ -48,16 +47,13 @@ FINAL_CHECKS = CLOCK_CHECK_DB=$(FINAL_DB) SLVT_CHECK_DB=$(FINAL_DB) \
                SCAN_CHECK_DB=$(FINAL_DB) ENABLE_CHECK_DB=$(FINAL_DB) HOLD_CHECK_DB=$(FINAL_DB) \
                CHECK_SPEF=$(FLOW_BUILD)/final/aniso_accumulator.spef
 
-# Release 1.0 is built and signed off first, then ECO 1 on its database
-# (release 1.1). The views come first, since each run holds the committed
-# ones to them. The own checks and the model check read only a final
-# database and its views, so they run beside that database's sign-off run,
-# each into its own log.
+# The views come first, since the sign-off run holds the committed ones to
+# them. The own checks and the model check read only the final database and
+# its views, so they run beside the sign-off run, each into its own log.
 SIGNOFF_LOGS = build/signoff/logs
 
-signoff: final eco
+signoff: final
 	$(MAKE) --no-print-directory -j2 views
-	$(MAKE) --no-print-directory eco-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS) > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
 	$(MAKE) --no-print-directory check-models > $(SIGNOFF_LOGS)/check-models.log 2>&1 & models=$$!; \
@@ -65,15 +61,10 @@ signoff: final eco
 	verdict=$$?; \
 	wait $$own || verdict=1; \
 	wait $$models || verdict=1; \
-	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_LOGS)/eco-own-checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory eco-check-models > $(SIGNOFF_LOGS)/eco-check-models.log 2>&1 & models=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || verdict=1; \
-	wait $$own || verdict=1; \
-	wait $$models || verdict=1; \
-	for log in own-checks check-models eco-own-checks eco-check-models; do \
+	for log in own-checks check-models; do \
 	  echo "---- $$log"; grep -v -e "STA-1111" $(SIGNOFF_LOGS)/$$log.log; \
 	done; \
-	for check in eco-check-xstate check-lef check-column eco-check-lef eco-check-column ir-sram eco-ir-sram pictures; do \
+	for check in check-lef check-column ir-sram pictures; do \
 	  echo "---- $$check"; $(MAKE) --no-print-directory $$check || verdict=1; \
 	done; \
 	exit $$verdict
@@ -81,18 +72,12 @@ signoff: final eco
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
-# Release 1.0's final database, and the ECO database with its new cells marked
 PICTURES = build/pictures
 
 pictures:
 	@mkdir -p $(PICTURES)
-	PICTURE_DB=$(FINAL_DB) PICTURE_DIR=$(PICTURES)/release-1.0 \
-	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/release-1.0.log 2>&1 || { tail -5 $(PICTURES)/release-1.0.log; exit 1; }
-	PICTURE_DB=$(ECO_FINAL_DB) PICTURE_DIR=$(PICTURES)/release-1.1 PICTURE_MARK="eco1_* u_register_file.error_*" \
-	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/release-1.1.log 2>&1 || { tail -5 $(PICTURES)/release-1.1.log; exit 1; }
-	@grep -h "^layout_pictures: " $(PICTURES)/release-1.1.log
-	python3 scripts/mark_cells.py $(PICTURES)/release-1.1/placement.png $(PICTURES)/release-1.1/marked.txt \
-	  $(PICTURES)/release-1.1/marked.png
+	PICTURE_DB=$(FINAL_DB) PICTURE_DIR=$(PICTURES) \
+	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/pictures.log 2>&1 || { tail -5 $(PICTURES)/pictures.log; exit 1; }
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/xcheck_eco build/views build/column build/eco
+	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/xcheck_eco build/views build/column build/pictures

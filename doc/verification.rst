@@ -105,21 +105,18 @@ Run                 Stimulus and figure                                       Co
 ``random`` seed 2   as seed 1, with a register reset in traffic               regression         passes
 ==================  ========================================================  =================  ================================
 
-All twelve runs pass in the sign-off run ``bench-2`` (commit ``57f9d74``),
-which also gives the figures above. Two earlier failures of ``arithmetic``
+All twelve runs pass in the sign-off run ``bench-3``, which also gives the
+figures above. Two earlier failures of ``arithmetic``
 and ``random`` seed 1 were testbench faults (an untruncated random weight and
 an extra probe sent on the other port before its request completed), and are
 described in ``runs/bench-1.rst``.
 
-2.3 Release 1.1
----------------
+2.3 First Error Register
+------------------------
 
-Release 1.1 adds the first error register ERROR_INFO (``doc/interface.rst``,
-section 5.5). Its RTL, model and testbench are patches in ``eco/patches/``
-that ``make eco-src`` applies to copies under ``build/eco/src``, so the files
-above stay those of release 1.0. The patched model has a class for the
-register, which takes the errors of each ``clk`` cycle and picks the lowest
-case and then the lowest slot. The testbench places each error that it
+The model has a class for the first error register ERROR_INFO
+(``doc/interface.rst``, section 5.5), which takes the errors of each ``clk``
+cycle and picks the lowest case and then the lowest slot. The testbench places each error that it
 provokes at the pins in the cycle in which ERRORS counts it, one cycle after
 the transfer for a descriptor or a stray probe and three cycles after it for
 a late probe.
@@ -149,12 +146,8 @@ twelve runs.
   write and a read in the first cycle after the reset, with errors from that
   cycle on, give the model's values.
 
-The registers run reads ERROR_INFO as zero after a write of all ones, and its
-test of unlisted addresses moved from ``10 + strap`` to ``11 + strap``. In
-run ``eco-bench-1`` all twelve runs pass, with the same figures as release
-1.0, and the mutants of the patched RTL are caught 30 of 30 (one more proved
-equivalent) and 20 of 20, with line and branch coverage of 99.60% and
-99.59%. Each fault below was put into a copy of the model or testbench and
+The registers run reads ERROR_INFO as zero after a write of all ones, and
+tests unlisted addresses from ``11 + strap``. Each fault below was put into a copy of the model or testbench and
 made the directed part fail, in trials in which it still ran alone: priority of the cases reversed, slot order
 reversed, errors of the write's cycle captured, later errors overwriting the
 capture, the higher slot expected for two late probes, the write timing one
@@ -217,19 +210,18 @@ present state.
 ============  ================================================================  ======================
 Check         What it runs                                                      State
 ============  ================================================================  ======================
-bench         all twelve runs on the RTL with Verilator, each must end in       passes (bench-2)
+bench         all twelve runs on the RTL with Verilator, each must end in       passes (bench-3)
               ``BENCH PASS``
 gatesim       all twelve runs on the synthesized and the final netlist, from    passes, 24 of 24
               random and all-ones starting states                               (signoff-7)
-coverage      line and branch coverage of the RTL over all runs                 passes, 99.56% and
-                                                                                99.56% (coverage-1)
-mutants       single-bit mutants of the RTL, which the runs must catch          passes, 29 of 30 and
-                                                                                20 of 20 (bench-2)
+coverage      line and branch coverage of the RTL over all runs                 passes, 99.59% and
+                                                                                99.59% (bench-3)
+mutants       single-bit mutants of the RTL, which the runs must catch          passes, 30 of 30 and
+                                                                                20 of 20 (bench-3)
 ============  ================================================================  ======================
 
-The one surviving mutant of the default draw changes the trailing-zero count
-of a normalizer lane only where the count is already 30 or more, which leaves
-the sticky bit unchanged. The one line not covered is the normalizer's
+Of the default draw of 31 mutants, 30 are caught and one more is proved
+equivalent by the sign-off. The one line not covered is the normalizer's
 overflow branch, which no sum within the bound of the specification
 (section 2.4) reaches. The testbench also passes on the final netlist in
 signoff's gate-level run (24 of 24 items, run ``signoff-3``).

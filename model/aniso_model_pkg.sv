@@ -1,5 +1,5 @@
 // ============================================================================
-// aniso_model_pkg.sv: reference products, sums and FP16 normalization
+// aniso_model_pkg.sv: reference products, sums, FP16 normalization and ERROR_INFO
 // ============================================================================
 
 package aniso_model_pkg;
@@ -142,6 +142,84 @@ package aniso_model_pkg;
 
     function bit complete();
       return arrivals == count;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // First error register
+  // ==========================================================================
+
+  // Cases of ERROR_INFO, in the order of the protocol error table
+  localparam int ERROR_DESCRIPTOR_SLOT  = 0;
+  localparam int ERROR_DESCRIPTOR_COUNT = 1;
+  localparam int ERROR_PROBE_SLOT       = 2;
+  localparam int ERROR_PROBE_LATE       = 3;
+
+  // Case of a descriptor at the pins, or -1 for a legal one. A slot that is
+  // not credited wins over a count out of range.
+  function automatic int descriptor_error_case(bit credited, int count);
+    if (!credited)
+      return ERROR_DESCRIPTOR_SLOT;
+    if (count < 1 || count > 16)
+      return ERROR_DESCRIPTOR_COUNT;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] error_info_word(bit valid, int error_case, int slot);
+    if (!valid)
+      return '0;
+    return {18'd0, 6'(slot), 5'd0, 2'(error_case), 1'b1};
+  endfunction
+
+  // One clk cycle at a time: the errors of a cycle are added, then the cycle
+  // is closed with or without a write of the register
+  class error_info_register;
+    bit valid;
+    int error_case;
+    int slot;
+    int cycle_cases[$];
+    int cycle_slots[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      valid      = 1'b0;
+      error_case = 0;
+      slot       = 0;
+      cycle_cases.delete();
+      cycle_slots.delete();
+    endfunction
+
+    function void add_error(int error_case, int slot);
+      cycle_cases.push_back(error_case);
+      cycle_slots.push_back(slot);
+    endfunction
+
+    // A write clears the register and drops the errors of its own cycle
+    function void end_cycle(bit write);
+      int pick;
+      if (write) begin
+        valid      = 1'b0;
+        error_case = 0;
+        slot       = 0;
+      end else if (!valid && cycle_cases.size() != 0) begin
+        pick = 0;
+        foreach (cycle_cases[index])
+          if (cycle_cases[index] < cycle_cases[pick] ||
+              (cycle_cases[index] == cycle_cases[pick] && cycle_slots[index] < cycle_slots[pick]))
+            pick = index;
+        valid      = 1'b1;
+        error_case = cycle_cases[pick];
+        slot       = cycle_slots[pick];
+      end
+      cycle_cases.delete();
+      cycle_slots.delete();
+    endfunction
+
+    function logic [31:0] read();
+      return error_info_word(valid, error_case, slot);
     endfunction
   endclass
 

@@ -333,6 +333,9 @@ module aniso_accumulator #(
   logic       credit_register;
   logic [6:0] active_slots;
   logic [2:0] error_events;
+  logic       first_error_valid;
+  logic [1:0] first_error_case;
+  logic [5:0] first_error_slot;
 
   slot_credit u_slot_credit (
     .clk               (clk),
@@ -351,11 +354,15 @@ module aniso_accumulator #(
     .complete_valid    (complete_valid),
     .complete_address  (complete_address),
     .probe_error       (probe_error),
+    .probe_slot        (head_slot),
     .late_error        (late_error),
     .slot_busy         (slot_busy),
     .slot_initializing (slot_initializing),
     .active_slots      (active_slots),
-    .error_events      (error_events)
+    .error_events      (error_events),
+    .first_error_valid (first_error_valid),
+    .first_error_case  (first_error_case),
+    .first_error_slot  (first_error_slot)
   );
 
   assign credit_valid = credit_register & ~compute_reset;
@@ -469,7 +476,10 @@ module aniso_accumulator #(
     .texel_event       (texel_event),
     .conflict_event    (conflict_event),
     .stall_event       (stall_event),
-    .error_events      (error_events)
+    .error_events      (error_events),
+    .first_error_valid (first_error_valid),
+    .first_error_case  (first_error_case),
+    .first_error_slot  (first_error_slot)
   );
 
 endmodule

@@ -19,7 +19,10 @@ module register_file (
   input  logic        texel_event,
   input  logic        conflict_event,
   input  logic        stall_event,
-  input  logic [2:0]  error_events
+  input  logic [2:0]  error_events,
+  input  logic        first_error_valid,
+  input  logic [1:0]  first_error_case,
+  input  logic [5:0]  first_error_slot
 );
 
   // ==========================================================================
@@ -35,6 +38,7 @@ module register_file (
   localparam logic [5:0] CONFLICTS   = 6'h07;
   localparam logic [5:0] STALLS      = 6'h08;
   localparam logic [5:0] ERRORS      = 6'h09;
+  localparam logic [5:0] ERROR_INFO  = 6'h0A;
 
   localparam int COUNTERS = 6;
 
@@ -46,10 +50,12 @@ module register_file (
   logic                control_write;
   logic                slot_limit_write;
   logic [COUNTERS-1:0] counter_write;
+  logic                error_info_write;
 
   assign write_access     = access_valid & access_write;
   assign control_write    = write_access & (access_address == CONTROL);
   assign slot_limit_write = write_access & (access_address == SLOT_LIMIT);
+  assign error_info_write = write_access & (access_address == ERROR_INFO);
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
@@ -131,6 +137,47 @@ module register_file (
   end
 
   // ==========================================================================
+  // First error
+  // ==========================================================================
+
+  // The first error is registered like a counter event, so a write drops the
+  // errors of its own cycle exactly as it drops counter events.
+  logic       error_seen_q;
+  logic [1:0] error_seen_case_q;
+  logic [5:0] error_seen_slot_q;
+  logic       error_info_written_q;
+  logic       error_info_valid_q;
+  logic [1:0] error_info_case_q;
+  logic [5:0] error_info_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (compute_reset) begin
+      error_seen_q         <= 1'b0;
+      error_info_written_q <= 1'b0;
+    end else begin
+      error_seen_q         <= first_error_valid;
+      error_info_written_q <= error_info_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_seen_case_q <= first_error_case;
+    error_seen_slot_q <= first_error_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_reset | error_info_write) begin
+      error_info_valid_q <= 1'b0;
+      error_info_case_q  <= 2'd0;
+      error_info_slot_q  <= 6'd0;
+    end else if (error_seen_q & ~error_info_written_q & ~error_info_valid_q) begin
+      error_info_valid_q <= 1'b1;
+      error_info_case_q  <= error_seen_case_q;
+      error_info_slot_q  <= error_seen_slot_q;
+    end
+  end
+
+  // ==========================================================================
   // Read data
   // ==========================================================================
 
@@ -145,6 +192,7 @@ module register_file (
       CONFLICTS:   access_read_data = counter_q[3];
       STALLS:      access_read_data = counter_q[4];
       ERRORS:      access_read_data = counter_q[5];
+      ERROR_INFO:  access_read_data = {18'd0, error_info_slot_q, 5'd0, error_info_case_q, error_info_valid_q};
       default:     access_read_data = 32'd0;
     endcase
   end

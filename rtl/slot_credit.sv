@@ -19,11 +19,15 @@ module slot_credit (
   input  logic [1:0]      complete_valid,
   input  logic [1:0][4:0] complete_address,
   input  logic [1:0]      probe_error,
+  input  logic [1:0][5:0] probe_slot,
   input  logic [1:0]      late_error,
   output logic [63:0]     slot_busy,
   output logic [63:0]     slot_initializing,
   output logic [6:0]      active_slots,
-  output logic [2:0]      error_events
+  output logic [2:0]      error_events,
+  output logic            first_error_valid,
+  output logic [1:0]      first_error_case,
+  output logic [5:0]      first_error_slot
 );
 
   localparam logic [1:0] FREE         = 2'd0;
@@ -156,5 +160,39 @@ module slot_credit (
                       + 3'(probe_error[1])
                       + 3'(late_error[0])
                       + 3'(late_error[1]);
+
+  // ==========================================================================
+  // First error of the cycle
+  // ==========================================================================
+
+  // The lowest case wins, then the lowest slot. A descriptor that is wrong
+  // in both slot state and count is a case 0 error.
+  logic [5:0] probe_error_slot;
+  logic [5:0] late_error_slot;
+  logic       probe_first;
+  logic       late_first;
+
+  assign probe_first      = probe_error[0] & (~probe_error[1] | (probe_slot[0] <= probe_slot[1]));
+  assign probe_error_slot = probe_first ? probe_slot[0] : probe_slot[1];
+  assign late_first       = late_error[0] & (~late_error[1] | (complete_address[0] <= complete_address[1]));
+  assign late_error_slot  = late_first ? {complete_address[0], 1'b0} : {complete_address[1], 1'b1};
+
+  always_comb begin
+    first_error_valid = 1'b1;
+    first_error_case  = 2'd0;
+    first_error_slot  = 6'd0;
+    if (descriptor_error) begin
+      first_error_case = slot_credited[pending_slot] ? 2'd1 : 2'd0;
+      first_error_slot = pending_slot;
+    end else if (|probe_error) begin
+      first_error_case = 2'd2;
+      first_error_slot = probe_error_slot;
+    end else if (|late_error) begin
+      first_error_case = 2'd3;
+      first_error_slot = late_error_slot;
+    end else begin
+      first_error_valid = 1'b0;
+    end
+  end
 
 endmodule

@@ -2,31 +2,17 @@
 # ============================================================================
 # x_check.sh: four-state reset check of the top level in Icarus
 # ============================================================================
-# Usage: scripts/x_check.sh [--eco] [file_list]
+# Usage: scripts/x_check.sh [file_list]
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
-# Variants
-# Release 1.0 checks the control outputs of rtl/files.f. The ECO variant
-# runs on the patched RTL of build/eco/src and also reads every register
-# after both of its resets.
-variant=release
-if [[ ${1:-} == --eco ]]; then
-  variant=eco
-  shift
-fi
-if [[ $variant == eco ]]; then
-  file_list=${1:-$repo/build/eco/src/rtl/files.abs.f}
-  build=$repo/build/xcheck_eco
-  parameters=(-P xcheck_tb.REGISTER_READS=1)
-  expected=59
-else
-  file_list=${1:-$repo/rtl/files.f}
-  build=$repo/build/xcheck
-  parameters=()
-  expected=16
-fi
+# Every control output after reset, and every register read after both of
+# its resets
+file_list=${1:-$repo/rtl/files.f}
+build=$repo/build/xcheck
+parameters=(-P xcheck_tb.REGISTER_READS=1)
+expected=59
 cell_models=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
@@ -96,4 +82,4 @@ summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/vvp.log" | tail -n 1)
 failed=$(echo "$summary" | awk '{print $3}')
 passed=$(echo "$summary" | awk '{print $1}')
 [[ $failed -eq 0 ]] || exit 1
-[[ $passed -eq $expected ]] || fail "$passed passed where the $variant variant expects $expected"
+[[ $passed -eq $expected ]] || fail "$passed passed where $expected are expected"
