@@ -286,8 +286,9 @@ served once after the reset ends.
 
 A register reset holds every ``chain_out_*`` output at zero during the reset
 and in the first ``reg_clk`` cycle after it, and returns ``req`` and ``ack``
-to idle. An access in progress is abandoned, and a write already made stays
-written. An instance in register reset breaks the chain for the instances
+to idle. An access in progress is abandoned, an acknowledge that the chain
+still shows after ``reg_rst_n`` falls carries the value read, and a write
+already made stays written. An instance in register reset breaks the chain for the instances
 above it, so the four ``reg_rst_n`` pins of a column should be driven
 together.
 

@@ -18,14 +18,14 @@ and formats are derived in ``doc/specification.rst``.
 The block has two clocks, which are asynchronous to each other in functional
 mode. The clocks and resets are listed below.
 
-============  ========  ===========  ==================================================
-Port          Kind      Value        Use
-============  ========  ===========  ==================================================
-clk           clock     1.25 ns      compute domain: every port except the chain
-reg_clk       clock     10 ns        register chain
-rst_n         reset     active low   compute domain, asynchronous at the pin
-reg_rst_n     reset     active low   register domain, asynchronous at the pin
-============  ========  ===========  ==================================================
+============  ========  ===================================  ==================================================
+Port          Kind      Value                                Use
+============  ========  ===================================  ==================================================
+clk           clock     1.25 ns                              compute domain: every port except the chain
+reg_clk       clock     10 ns or longer, any phase to clk    register chain
+rst_n         reset     active low                           compute domain, asynchronous at the pin
+reg_rst_n     reset     active low                           register domain, asynchronous at the pin
+============  ========  ===================================  ==================================================
 
 Each reset pin passes a two-stage synchronizer in its own domain, so a domain
 enters reset two of its clock edges after the pin falls and leaves it two
@@ -71,8 +71,9 @@ of the register handshake. The chain registers are cleared at the last edge
 of the reset, so the ``chain_out_*`` outputs are still zero in the first
 ``reg_clk`` cycle after it ends and pass the ``chain_in_*`` fields from the
 second. ``req`` and ``ack`` therefore both return to idle,
-and an access in progress is abandoned. A write whose access was already made
-in the ``clk`` domain stays written. The registers of the compute domain
+and an access in progress is abandoned. An acknowledge that the chain still
+shows after ``reg_rst_n`` falls carries the value read. A write whose access
+was already made in the ``clk`` domain stays written. The registers of the compute domain
 (control, slot limit, counters) and all traffic on the compute ports are not
 changed.
 
@@ -178,12 +179,14 @@ negating every color of a request negates its texel.
 Each port has a two-entry skid register, and ``probeN_ready`` is low only when
 its skid register is full. Ports are held when:
 
-- both head probes address one bank (equal ``slot[0]``). One is held for a
-  cycle. Priority alternates after each such conflict, starting with port 0
-  after reset;
-- the head probe's slot is initializing. The probe issues in the cycle in
+- both head probes would otherwise issue into one bank (equal ``slot[0]``).
+  This is a conflict. One is held for a cycle. Priority alternates after each
+  conflict, starting with port 0 after reset;
+- the head probe's slot is initializing. The probe is released in the cycle in
   which its INIT is written, at most six cycles after it reached the head of
-  its port, and its bank issues no other probe meanwhile;
+  its port. It issues then unless the other port's head waits for an INIT of
+  the same bank, a bank conflict holds it, or the completion queue rule holds
+  both ports. Its bank issues no other probe meanwhile;
 - the completion queue has fewer than six free entries. Neither port issues.
 
 A probe of a busy slot is summed. A probe that arrives when its request has
@@ -257,7 +260,8 @@ slot freed and credited again                      the new request starts from z
                                                    arrive afterwards are taken as the new request's (software's
                                                    order rule, section 1.1)
 both banks complete in one cycle                   even bank first in the completion queue and at the texel port
-credit and completion of other slots in one cycle  independent; a freed slot is credited no earlier than the next cycle
+credit and completion of other slots in one cycle  independent; a freed slot's ``credit_valid`` pulse rises at the
+                                                   earliest one edge after the edge that frees it
 enable cleared or slot limit lowered under load    outstanding requests complete; only new credits stop
 register access during a compute reset             waits for the reset to end, then is made once (section 5.3)
 =================================================  ===========================================================
@@ -271,9 +275,12 @@ is summed first), the order is free and cannot be seen at the ports.
 Without contention, the texel of a request can transfer at most 16 cycles
 after its last probe, counted from the edge at which the last probe transfers
 to the edge at which the texel transfers with ``texel_ready`` high. On the sustained workload (both probe ports offered every cycle,
-random slots, 1 to 16 probes per request, ``texel_ready`` high) the block
-accepts at least 1.4 probes per cycle. Single-probe requests return one texel
-per cycle with ``NORM_CHANNELS`` = 4 and one every second cycle with 2.
+random slots, 1 to 16 probes per request, each probe offered from the cycle
+of its descriptor on, ``texel_ready`` high) the block accepts at least 1.4
+probes per cycle. Single-probe requests, with a descriptor in every cycle,
+each probe in its descriptor's cycle or later, and ``texel_ready`` high,
+return one texel per cycle with ``NORM_CHANNELS`` = 4 and one every second
+cycle with 2.
 
 4. Scan
 =======
@@ -324,10 +331,12 @@ is never acknowledged.
 5.3 Resets and the handshake
 ----------------------------
 
-The ``clk`` side of the handshake (its acknowledge flag and read data
-register) is reset by the register reset, synchronized into ``clk``, and not
-by ``rst_n``. A compute reset alone therefore leaves an access that was
-already served acknowledged, with the data read before the reset. A request
+The acknowledge flag on the ``clk`` side of the handshake is reset by the
+register reset, synchronized into ``clk``, and not by ``rst_n``. Its read data
+register is not reset. A compute reset alone therefore leaves an access that
+was already served acknowledged, with the data read before the reset, and an
+acknowledge that the chain still shows after ``reg_rst_n`` falls carries the
+value read. A request
 not yet served waits until the compute reset ends and is then served once,
 with one acknowledge. A register reset alone returns ``req`` and ``ack`` of
 the chain to idle (section 1.2).
@@ -339,20 +348,20 @@ Registers are 32 bits wide at word addresses ``chain_in_addr[5:0]``. A read
 of an unlisted address returns zero and a write to it has no effect; both are
 acknowledged. The registers are listed below.
 
-=======  ===========  ====  =========  ======================================================
+=======  ===========  ====  =========  ===================================================================================
 Addr     Name         Acc   Reset      Bits
-=======  ===========  ====  =========  ======================================================
+=======  ===========  ====  =========  ===================================================================================
 0x00     CONTROL      RW    0          [0] enable: credits are sent while set
-0x01     SLOT_LIMIT   RW    64         [6:0] credits only for slots below this; above 64 acts as 64
+0x01     SLOT_LIMIT   RW    64         [6:0] credits only for slots below this; reads back as written; above 64 acts as 64
 0x02     STATUS       RO    0          [6:0] slots initializing or busy; [11:8] completion queue entries
 0x04     DESCRIPTORS  RW    0          descriptors accepted at the pins
 0x05     PROBES       RW    0          probes accepted at the pins, both ports
 0x06     TEXELS       RW    0          texels transferred at the pins
-0x07     CONFLICTS    RW    0          cycles in which a probe port was held by a bank conflict
+0x07     CONFLICTS    RW    0          cycles with a bank conflict (section 3.2), in which a probe port was held
 0x08     STALLS       RW    0          cycles with ``texel_valid`` high and ``texel_ready`` low
 0x09     ERRORS       RW    0          protocol errors (section 3.4)
 0x0A     ERROR_INFO   RW    0          first protocol error since the last clear (section 5.5)
-=======  ===========  ====  =========  ======================================================
+=======  ===========  ====  =========  ===================================================================================
 
 Unused bits read as zero. Counters are 32 bits and wrap. A write to a counter
 loads the write data, and an event in the cycle of that write is not counted.

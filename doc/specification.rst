@@ -927,11 +927,16 @@ register is written at the edge that sets the acknowledge flag and is read on
 buses are constrained to a maximum delay of one ``clk`` period (1.25 ns),
 which keeps each of them well inside the time for which it is stable.
 
-The ``clk`` side of the handshake (the acknowledge flag, the served state and
-the hold register) is reset by ``handshake_reset`` and not by
-``compute_reset``. A compute reset in mid-access therefore cannot clear an
-acknowledge or its data, and an access not yet served waits for the reset to
-end and is then made once (DR-4).
+The acknowledge flag, which also marks the request as served, is reset by
+``handshake_reset`` and not by ``compute_reset``. A compute reset in
+mid-access therefore cannot clear an acknowledge or its data, and an access
+not yet served waits for the reset to end and is then made once (DR-4).
+
+The hold register is not reset. ``handshake_reset`` asserts two ``clk`` edges
+after ``reg_rst_n`` falls, but ``register_reset`` only two ``reg_clk`` edges
+after it, 10 to 20 ns later. An acknowledge already in its synchronizer
+still reaches ``chain_out_ack`` in that time, and the hold register keeps the
+value that it must carry (R6-1).
 
 8. Compute Reset and the Address Unit
 =====================================

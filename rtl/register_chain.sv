@@ -94,9 +94,13 @@ module register_chain (
   // Access (clk)
   // ==========================================================================
 
-  // The flag and the read data register take handshake_reset only. A compute
-  // reset must neither drop an acknowledge in flight nor let the same request
-  // be served twice, so it just holds off an access that is not yet made.
+  // The flag takes handshake_reset only. A compute reset must neither drop an
+  // acknowledge in flight nor let the same request be served twice, so it
+  // just holds off an access that is not yet made. The read data register
+  // takes no reset: handshake_reset acts in clk some 10 to 20 ns before
+  // register_reset stops reg_clk's side, and an acknowledge already in
+  // u_acknowledge_sync must still carry the value read. read_hold is selected
+  // only together with that acknowledge.
   logic acknowledge_flag;
 
   assign access_valid      = request_synced & ~acknowledge_flag & ~compute_reset & ~handshake_reset;
@@ -107,7 +111,6 @@ module register_chain (
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       acknowledge_flag <= 1'b0;
-      read_hold        <= 32'd0;
     end else if (access_valid) begin
       acknowledge_flag <= 1'b1;
       read_hold        <= write_q ? 32'd0 : access_read_data;

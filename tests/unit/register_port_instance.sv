@@ -118,7 +118,10 @@ module register_port_instance (
     .texel_event       (texel_event),
     .conflict_event    (conflict_event),
     .stall_event       (stall_event),
-    .error_events      (error_events)
+    .error_events      (error_events),
+    .first_error_valid (1'b0),
+    .first_error_case  (2'd0),
+    .first_error_slot  (6'd0)
   );
 
 endmodule

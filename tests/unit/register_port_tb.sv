@@ -12,6 +12,18 @@ module register_port_tb;
   localparam int REG_HALF   = 5035;
   localparam int ACK_CYCLES = 400;
 
+  // The sweep starts 100 ps off the 250 ps grid so that reg_rst_n never falls
+  // on an edge of clk or of the single instance's reg_clk.
+  localparam int SINGLE_PHASE    = 925;
+  localparam int SINGLE_REG_HALF = 5000;
+  localparam int SWEEP_FIRST     = 100;
+  localparam int SWEEP_STEP      = 250;
+  localparam int SWEEP_AFTER     = 6 * 2 * SINGLE_REG_HALF;
+  localparam int SWEEP_HOLD_LAST = 7500;
+  localparam int SWEEP_RESET_LOW = 5 * 2 * SINGLE_REG_HALF;
+  localparam int SWEEP_VALUE     = 32'h63;
+  localparam int SWEEP_OTHER     = 32'h1C;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -106,6 +118,63 @@ module register_port_tb;
     assign active_slots[k] = 7'(5 + 19 * k);
     assign queue_count[k]  = 4'(1 + 3 * k);
   end
+
+  // ==========================================================================
+  // Single instance
+  // ==========================================================================
+
+  // This instance gets an exact 10 ns reg_clk, so its phase against clk stays
+  // fixed and only the reset sweep moves the race across clk edges. Both of
+  // its edges fall 300 ps after a rising edge of clk.
+  logic        single_reg_clk   = 1'b0;
+  logic        single_rst_n     = 1'b0;
+  logic        single_reg_rst_n = 1'b0;
+  logic        single_req       = 1'b0;
+  logic        single_write     = 1'b0;
+  logic [7:0]  single_addr      = 8'd0;
+  logic [31:0] single_wdata     = 32'd0;
+  logic        single_ack;
+  logic [31:0] single_rdata;
+  logic        single_register_reset;
+  logic        single_handshake_reset;
+
+  initial begin
+    #(SINGLE_PHASE);
+    forever #(SINGLE_REG_HALF) single_reg_clk = ~single_reg_clk;
+  end
+
+  register_port_instance u_single (
+    .clk              (clk),
+    .reg_clk          (single_reg_clk),
+    .rst_n            (single_rst_n),
+    .reg_rst_n        (single_reg_rst_n),
+    .strap_id         (2'd0),
+    .chain_in_req     (single_req),
+    .chain_in_write   (single_write),
+    .chain_in_addr    (single_addr),
+    .chain_in_wdata   (single_wdata),
+    .chain_in_ack     (1'b0),
+    .chain_in_rdata   (32'd0),
+    .chain_out_req    (),
+    .chain_out_write  (),
+    .chain_out_addr   (),
+    .chain_out_wdata  (),
+    .chain_out_ack    (single_ack),
+    .chain_out_rdata  (single_rdata),
+    .enable           (),
+    .slot_limit       (),
+    .active_slots     (7'd0),
+    .queue_count      (4'd0),
+    .descriptor_event (1'b0),
+    .probe_events     (2'd0),
+    .texel_event      (1'b0),
+    .conflict_event   (1'b0),
+    .stall_event      (1'b0),
+    .error_events     (3'd0)
+  );
+
+  assign single_register_reset  = u_single.register_reset;
+  assign single_handshake_reset = u_single.handshake_reset;
 
   // ==========================================================================
   // Test bookkeeping
@@ -318,6 +387,39 @@ module register_port_tb;
   end
 
   // ==========================================================================
+  // Single instance monitor
+  // ==========================================================================
+
+  bit          sweep_reading = 1'b0;
+  logic [31:0] sweep_value   = 32'd0;
+  string       sweep_point   = "";
+  int          sweep_checked = 0;
+  int          sweep_window  = 0;
+  int          sweep_wrong   = 0;
+  int          point_window  = 0;
+
+  // Every acknowledge shown while the domain is out of reset must carry the
+  // value of SLOT_LIMIT. Cycles with the pin already low count as the window.
+  always @(posedge single_reg_clk) begin
+    #1;
+    if (sweep_reading && !single_register_reset) begin
+      if (single_ack) begin
+        sweep_checked++;
+        if (!single_reg_rst_n) begin
+          sweep_window++;
+          point_window++;
+        end
+        if (single_rdata !== sweep_value) begin
+          sweep_wrong++;
+          fail($sformatf("%s, acknowledge with read data %h, wanted %h", sweep_point, single_rdata, sweep_value));
+        end
+      end else if (single_rdata !== 32'd0) begin
+        fail($sformatf("%s, read data %h without acknowledge", sweep_point, single_rdata));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Master
   // ==========================================================================
 
@@ -474,6 +576,124 @@ module register_port_tb;
   endtask
 
   // ==========================================================================
+  // Single instance master
+  // ==========================================================================
+
+  task automatic single_wait_acknowledge(logic level, output bit timed_out);
+    timed_out = 1'b1;
+    for (int cycle = 0; cycle < ACK_CYCLES; cycle++) begin
+      @(negedge single_reg_clk);
+      if (single_ack == level) begin
+        timed_out = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  // Returns just after the rising edge of reg_clk that shows the acknowledge
+  task automatic single_wait_acknowledge_edge(output bit timed_out);
+    timed_out = 1'b1;
+    for (int cycle = 0; cycle < ACK_CYCLES; cycle++) begin
+      @(posedge single_reg_clk);
+      #1;
+      if (single_ack) begin
+        timed_out = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic single_wait_out_of_reset();
+    do begin
+      @(negedge single_reg_clk);
+    end while (single_register_reset || single_handshake_reset);
+  endtask
+
+  task automatic single_raise_read();
+    single_req   = 1'b1;
+    single_write = 1'b0;
+    single_addr  = 8'h01;
+    single_wdata = 32'd0;
+  endtask
+
+  task automatic single_write_limit(logic [31:0] value);
+    bit timed_out;
+
+    @(negedge single_reg_clk);
+    single_req   = 1'b1;
+    single_write = 1'b1;
+    single_addr  = 8'h01;
+    single_wdata = value;
+    single_wait_acknowledge(1'b1, timed_out);
+    if (timed_out) begin
+      fail("no acknowledge for the SLOT_LIMIT write");
+    end
+    single_req = 1'b0;
+    single_wait_acknowledge(1'b0, timed_out);
+    if (timed_out) begin
+      fail("acknowledge stuck high after the SLOT_LIMIT write");
+    end
+  endtask
+
+  // One read of SLOT_LIMIT with reg_rst_n falling offset ps after the request,
+  // or after the acknowledge edge when hold is set. With hold set the master
+  // keeps req high across the reset, otherwise it drops req on the acknowledge.
+  task automatic sweep_read(bit hold, int offset, logic [31:0] value);
+    bit timed_out;
+    bit edge_timed_out;
+
+    single_write_limit(value);
+    sweep_value = value;
+
+    @(negedge single_reg_clk);
+    if (hold) begin
+      sweep_point = $sformatf("held request, reset %0d ps after the acknowledge", offset);
+    end else begin
+      sweep_point = $sformatf("four-phase request, reset %0d ps after the request", offset);
+    end
+    point_window  = 0;
+    sweep_reading = 1'b1;
+    single_raise_read();
+
+    fork
+      begin
+        if (hold) begin
+          single_wait_acknowledge_edge(edge_timed_out);
+          if (edge_timed_out) begin
+            fail($sformatf("%s, no acknowledge before the reset", sweep_point));
+          end
+          #(offset - 1);
+        end else begin
+          #(offset);
+        end
+        single_reg_rst_n = 1'b0;
+        #(SWEEP_RESET_LOW);
+        single_reg_rst_n = 1'b1;
+      end
+      begin
+        if (hold) begin
+          wait (!single_reg_rst_n);
+          wait (single_reg_rst_n);
+          single_wait_out_of_reset();
+        end
+        single_wait_acknowledge(1'b1, timed_out);
+        if (timed_out) begin
+          fail($sformatf("%s, no acknowledge", sweep_point));
+        end
+        single_req = 1'b0;
+        single_wait_acknowledge(1'b0, timed_out);
+        if (timed_out) begin
+          fail($sformatf("%s, acknowledge stuck high", sweep_point));
+        end
+      end
+    join
+
+    single_wait_out_of_reset();
+    repeat (2) @(negedge single_reg_clk);
+    sweep_reading = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -482,6 +702,8 @@ module register_port_tb;
   int          accesses_before;
   int          rises_before;
   bit          timed_out;
+  longint      request_time;
+  longint      acknowledge_delay;
 
   initial begin
     rst_n     = '0;
@@ -787,6 +1009,77 @@ module register_port_tb;
     check_register(3, 6'h00, 32'd0);
     end_test();
 
+    // Register reset swept across a read of one instance
+    begin_test("register reset across a read");
+    single_rst_n     = 1'b1;
+    single_reg_rst_n = 1'b1;
+    single_wait_out_of_reset();
+    repeat (2) @(negedge single_reg_clk);
+
+    single_write_limit(SWEEP_VALUE);
+    sweep_value = SWEEP_VALUE;
+    @(negedge single_reg_clk);
+    sweep_point   = "undisturbed read";
+    sweep_reading = 1'b1;
+    request_time  = $time;
+    single_raise_read();
+    single_wait_acknowledge_edge(timed_out);
+    acknowledge_delay = $time - 1 - request_time;
+    if (timed_out || sweep_checked == 0) begin
+      fail("undisturbed read not acknowledged");
+      acknowledge_delay = 0;
+    end
+    @(negedge single_reg_clk);
+    single_req = 1'b0;
+    single_wait_acknowledge(1'b0, timed_out);
+    sweep_reading = 1'b0;
+    if (timed_out) begin
+      fail("acknowledge stuck high after the undisturbed read");
+    end
+
+    for (int form = 0; form < 2; form++) begin
+      string name;
+      int    last;
+      int    points;
+      int    seen;
+      int    checked_before;
+      int    window_before;
+      int    wrong_before;
+
+      if (form == 0) begin
+        name = "four-phase request";
+        last = int'(acknowledge_delay) + SWEEP_AFTER;
+      end else begin
+        name = "held request";
+        last = SWEEP_HOLD_LAST;
+      end
+      points         = 0;
+      seen           = 0;
+      checked_before = sweep_checked;
+      window_before  = sweep_window;
+      wrong_before   = sweep_wrong;
+
+      // SLOT_LIMIT changes from point to point, so that read data left over
+      // from the previous point cannot pass for the value read.
+      for (int offset = SWEEP_FIRST; offset < last; offset += SWEEP_STEP) begin
+        sweep_read(form == 1, offset, (points % 2 == 0) ? SWEEP_OTHER : SWEEP_VALUE);
+        points++;
+        if (point_window != 0) begin
+          seen++;
+        end
+      end
+
+      $display("  %s: %0d points from %0d to %0d ps, %0d with an acknowledge after reg_rst_n fell",
+               name, points, SWEEP_FIRST, SWEEP_FIRST + (points - 1) * SWEEP_STEP, seen);
+      $display("  %s: %0d acknowledge cycles checked, %0d after reg_rst_n fell, %0d wrong",
+               name, sweep_checked - checked_before, sweep_window - window_before, sweep_wrong - wrong_before);
+      if (seen == 0) begin
+        fail("no acknowledge cycle between reg_rst_n falling and the register reset");
+      end
+    end
+    $display("  acknowledge delay %0d ps, %0d wrong acknowledge cycles in total", acknowledge_delay, sweep_wrong);
+    end_test();
+
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0) begin
       $fatal(1, "register port testbench failed");
@@ -799,7 +1092,7 @@ module register_port_tb;
   // ==========================================================================
 
   initial begin
-    #(64'd200_000_000);
+    #(64'd1_000_000_000);
     $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
     $fatal(1, "watchdog expired in %s", test_name);
   end
