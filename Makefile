@@ -80,4 +80,4 @@ pictures:
 	  $(OPENROAD) scripts/layout_pictures.tcl > $(PICTURES)/pictures.log 2>&1 || { tail -5 $(PICTURES)/pictures.log; exit 1; }
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/xcheck_eco build/views build/column build/pictures
+	rm -rf build/flow build/signoff build/unit build/model build/rtl_reg build/xcheck build/views build/column build/pictures

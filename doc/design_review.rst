@@ -6,10 +6,9 @@
 aniso_accumulator: Design Review
 =========================================
 
-The architecture was reviewed before any design work by reviewers who had no
-part in it and who worked from the requirements and the plan alone. They
-worked concrete cases through it and reported only faults that they could
-show. The plan was then fixed, and ``doc/specification.rst`` is the result. A
+The architecture was reviewed before any design work, from the requirements
+and the plan alone. Concrete cases were worked through it, and only faults
+that could be shown were reported. The plan was then fixed, and ``doc/specification.rst`` is the result. A
 second review of the revised architecture found three more cases.
 
 Each finding gives the failing case, its severity, the fix or the reason for
@@ -427,3 +426,46 @@ and the project's own checks, and release 1.0 stays as it was.
        ECO and signs off both, with every own check.
      - ``make signoff`` of a clean checkout
      - closed: ``signoff-8`` and ``eco-signoff-4``, one ``make signoff`` of a clone of ``33af841`` with no ``build/``, exit 0 in 3 h 02 min
+
+6. Review of Release 1.1's Register Port and CI
+===============================================
+
+The findings of a review of release 1.1 (commit ``c0a2abf``) are listed
+below. Their fixes are in the RTL, so release 1.2 is built from the RTL
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R6-1
+     - A read of SLOT_LIMIT (0x63) races a register reset. ``reg_rst_n``
+       falls about 4 ns before the ``reg_clk`` edge at which
+       ``chain_out_ack`` rises. ``handshake_reset`` clears ``read_hold``
+       some 2.5 ns after the pin falls, while the ``reg_clk`` side runs on
+       for two more edges, so the acknowledge that is already in
+       ``u_acknowledge_sync`` reaches ``chain_out_ack`` with read data 0.
+       The master takes 0 as the register's value, and no error is
+       signalled.
+     - major
+     - ``handshake_reset`` clears only ``acknowledge_flag``. ``read_hold``
+       takes no reset, and it is selected only together with the
+       acknowledge (specification, section 7).
+     - register port bench run ``register reset across a read``
+     - closed: 145 wrong acknowledge cycles on the old RTL, none on the present RTL
+   * - R6-2
+     - CI ran mutants and coverage only on release 1.0's RTL. Release
+       1.1's patched RTL, which was the RTL delivered, had them only in
+       ``make signoff``.
+     - minor
+     - The ECO patches are applied to the RTL, model and testbench, and
+       ``make test`` runs ``bench`` (lock, design, bench, mutants and
+       coverage) on the RTL of the release.
+     - ``make test``, run ``bench-3``
+     - closed: mutants 30 of 30 and 20 of 20, coverage 99.59% and 99.59%
