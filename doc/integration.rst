@@ -15,16 +15,14 @@ registers are specified in ``doc/interface.rst``, and the block's own
 clocking and floorplan in ``doc/specification.rst``.
 
 Every figure below names the run that made it (``runs/runs.rst``). The final
-database is that of run ``signoff-3``, built by ``make`` from the flow of
-commit ``589a361``, and its views were written by ``make views`` and are
-committed under ``views/`` (run ``views-4``; ``views-3`` before the
-reference arrivals were added, with the same timing tables). Run
-``column-4`` is ``make check-column`` on those views. A clone of commit
-``a37a25a`` with an empty ``build/`` rebuilt the database and the views in
-``make signoff`` (run ``signoff-7``): the rebuilt views equal the committed
-ones, and the model check (``views-5``) and the column check
-(``column-5``) gave the figures below again. Bold marks a figure that
-misses its limit.
+database is that of run ``signoff-9``, built by ``make final`` from the RTL
+and flow of commit ``a62cb32``, and its views were written by ``make views``
+in that run and are committed under ``views/`` (run ``views-7``). Run
+``column-7`` is ``make check-column`` on those views. A clone of commit ``6234539`` with an
+empty ``build/`` rebuilt the database byte for byte and the views in
+``make signoff`` (run ``signoff-10``). The rebuilt views equal the committed
+ones, and the own, model and column checks gave the figures below again. Bold marks a
+figure that misses its limit.
 
 1. Abstract and Pins
 ====================
@@ -183,9 +181,9 @@ below. The cluster tree must be balanced on these figures.
 ======  =========================  =========================  ==========
 Corner  ``clk`` (ps)               ``reg_clk`` (ps)           Run
 ======  =========================  =========================  ==========
-SS      202.8 to 277.3             218.7 to 253.0             views-3
-TT      154.7 to 214.0             161.9 to 187.2             views-3
-FF      127.2 to 178.0             128.5 to 148.6             views-3
+SS      211.2 to 285.0             219.9 to 255.3             views-7
+TT      159.9 to 217.4             162.8 to 189.1             views-7
+FF      130.9 to 179.3             129.2 to 150.4             views-7
 ======  =========================  =========================  ==========
 
 The block's own trees were also measured at SS on the extracted layout by
@@ -194,9 +192,9 @@ The block's own trees were also measured at SS on the extracted layout by
 ===========  ===================================  ================  ==========  ==========
 Clock        Sinks                                Insertion (ps)    Skew (ps)   Run
 ===========  ===================================  ================  ==========  ==========
-``clk``      every sink, the SRAM clock pins too  251.4 to 290.5    39.2        own-3
-``clk``      the 20 SRAM clock pins               276.2 to 288.7                own-3
-``reg_clk``  every sink                           258.3 to 261.5    3.2         own-3
+``clk``      every sink, the SRAM clock pins too  262.6 to 299.5    36.9        own-6
+``clk``      the 20 SRAM clock pins               282.2 to 295.6                own-6
+``reg_clk``  every sink                           260.4 to 264.6    4.2         own-6
 limit                                             at most 350       at most 80
 ===========  ===================================  ================  ==========  ==========
 
@@ -216,9 +214,9 @@ same in both modes and are listed below.
 ======  ==============================  ==============================  ==========
 Corner  ``clk`` early / late (ps)       ``reg_clk`` early / late (ps)   Run
 ======  ==============================  ==============================  ==========
-SS      219.40 / 256.63                 220.08 / 251.45                 views-4
-TT      167.22 / 194.45                 163.05 / 185.51                 views-4
-FF      138.06 / 158.42                 129.51 / 146.81                 views-4
+SS      226.12 / 264.01                 221.48 / 253.12                 views-7
+TT      170.69 / 198.32                 164.16 / 186.76                 views-7
+FF      139.44 / 161.24                 130.45 / 148.04                 views-7
 ======  ==============================  ==============================  ==========
 
 3.2 Phase in shift mode
@@ -237,14 +235,14 @@ error, are listed below.
 ========================================  ====================  ====================  ==========
 Limit on the phase error at the pins      SS                    FF                    Run
 ========================================  ====================  ====================  ==========
-``reg_clk`` ahead of ``clk``              42.9 ps               3.2 ps                own-3
-``clk`` ahead of ``reg_clk``              28.0 ps               19.3 ps               own-3
+``reg_clk`` ahead of ``clk``              36.3 ps               3.3 ps                own-6
+``clk`` ahead of ``reg_clk``              33.6 ps               20.0 ps               own-6
 ========================================  ====================  ====================  ==========
 
 A path from ``reg_clk`` into ``clk`` loses hold margin when ``reg_clk``
 arrives first, and a path from ``clk`` into ``reg_clk`` when ``clk`` arrives
 first, so the tester's ``reg_clk`` edge may lead the ``clk`` edge at the pins
-by at most 3.2 ps and trail it by at most 19.3 ps (both set at FF). TT was
+by at most 3.3 ps and trail it by at most 20.0 ps (both set at FF). TT was
 not measured.
 
 4. Resets and Start-up
@@ -383,34 +381,34 @@ Figure                      ``VDD``                      ``VSS``                
 ==========================  ===========================  ===========================  ==========
 two cuts a level            **4.80%** (30.3 mV)          **4.68%** (29.5 mV)          signoff-0
 14 cuts, single V5 cut      2.88% (18.2 mV)              2.74% (17.2 mV)              signoff-2
-14 cuts at every level      1.25% (7.9 mV)               1.16% (7.3 mV)               signoff-7
+14 cuts at every level      1.25% (7.9 mV)               1.17% (7.4 mV)               record-3
 ==========================  ===========================  ===========================  ==========
 
-The worst ``VDD`` drop of ``signoff-7`` lies at the meta SRAM of bank 0
-(``u_bank0.u_meta_sram``) and the worst ``VSS`` drop at an SRAM clock
-buffer of the south row. Power on the workload at SS is 64.60 mW, of which
-56.41 mW is in the SRAMs: 44.41 mW of Liberty power and 12 mW added by the
-sign-off (run ``signoff-7``).
+The worst ``VDD`` drop of ``record-3`` lies at the meta SRAM of bank 1
+(``u_bank1.u_meta_sram``) and the worst ``VSS`` drop at an input buffer on
+the west edge. Power on the workload at SS is 64.68 mW, of which 56.40 mW is
+in the SRAMs: 44.40 mW of Liberty power and 12 mW added by the sign-off (run
+``record-3``).
 
 The grid was sized for the specification's figure, 1.7 mA per SRAM
 (``flow/scripts/power_grid.tcl``). ``make ir-sram`` solves both rails of the
 final database again with each SRAM at 1.2 mW, at its Liberty power alone
 and at both added, with the standard cells on the workload activity of the
 sign-off run. The last case reproduces the sign-off figures, so the
-signed-off drop is the highest of the three. The figures of release 1.0's
-database are listed below (run ``ir-1``).
+signed-off drop is the highest of the three. The figures of the final
+database are listed below (run ``ir-4``).
 
 ==========================  ===========================  ===========================
 Power of each SRAM          ``VDD``                      ``VSS``
 ==========================  ===========================  ===========================
-1.2 mW, specification       0.84% (5.31 mV)                 1.16% (7.33 mV)
-4.44 mW, Liberty            0.98% (6.18 mV)                  1.16% (7.33 mV)
-5.64 mW, both (sign-off)    1.25% (7.85 mV)                  1.16% (7.33 mV)
+1.2 mW, specification       0.94% (5.94 mV)              1.17% (7.35 mV)
+4.44 mW, Liberty            0.98% (6.18 mV)              1.17% (7.35 mV)
+5.64 mW, both (sign-off)    1.25% (7.85 mV)              1.17% (7.35 mV)
 ==========================  ===========================  ===========================
 
 With the SRAMs at 1.2 mW the worst ``VDD`` drop moves from the meta SRAMs to
-a standard-cell row beside the south SRAM row. The ``VSS`` figure is set by an SRAM
-clock buffer at every SRAM power. Every figure rests on the SRAM power
+an SRAM clock buffer of the south row. The ``VSS`` figure is set by an input
+buffer on the west edge at every SRAM power. Every figure rests on the SRAM power
 estimate and is an estimate itself.
 
 7. Port Timing
@@ -464,31 +462,32 @@ named.
 =========================================  =====  ==========  ==========  ==========  ==========
 Paths                                      Check  SS (ps)     TT (ps)     FF (ps)     Run
 =========================================  =====  ==========  ==========  ==========  ==========
-chain joints, 225 endpoints                setup  +9,354.7    +9,507.0    +9,591.7    column-4
-chain joints                               hold   +276.4      +201.6      +157.3      column-4
-chain input side, bottom instance          setup  +3,198.1    +3,271.2    +3,310.0    column-4
-chain input side                           hold   +71.0       +52.8       +39.7       column-4
-chain output side, top instance            setup  +3,046.3    +3,163.8    +3,224.1    column-4
-chain output side                          hold   +180.1      +129.1      +96.2       column-4
-scan joints, shift                         setup  +4,596.7    +4,720.8    +4,788.0    column-4
-scan joints, shift                         hold   +5,225.9    +5,145.4    +5,098.7    column-4
-scan joints, functional bound              setup  +876.7      +1,000.8    +1,068.0    column-4
-scan input side, shift                     setup  +3,307.8    +3,355.9    +3,383.1    column-4
-scan input side, shift                     hold   +44.5       +25.0       +16.0       column-4
-scan input side, functional bound          setup  +1,067.1    +1,116.3    +1,143.5    column-4
-scan output side                           setup  +1,231.9    +1,310.4    +1,351.6    column-4
-scan output side                           hold   +5,192.8    +5,123.9    +5,088.3    column-4
-scan enable to all four instances, shift   setup  +5,286.3    +5,521.6    +5,645.6    column-4
-scan enable to all four instances, shift   hold   +22.6       +11.8       +11.3       column-4
-``scan_enable_out`` of the top instance    setup  +2,198.3    +2,349.4    +2,430.1    column-4
-``scan_enable_out`` of the top instance    hold   +609.2      +480.8      +412.9      column-4
+chain joints, 225 endpoints                setup  +9,300.5    +9,471.1    +9,564.0    column-7
+chain joints                               hold   +268.7      +194.9      +148.7      column-7
+chain input side, bottom instance          setup  +3,195.3    +3,266.5    +3,306.7    column-7
+chain input side                           hold   +62.7       +44.3       +35.0       column-7
+chain output side, top instance            setup  +2,999.6    +3,129.7    +3,200.1    column-7
+chain output side                          hold   +188.8      +131.7      +96.5       column-7
+scan joints, shift                         setup  +4,621.9    +4,736.1    +4,797.6    column-7
+scan joints, shift                         hold   +5,205.5    +5,130.9    +5,091.5    column-7
+scan joints, functional bound              setup  +901.9      +1,016.1    +1,077.6    column-7
+scan input side, shift                     setup  +3,322.6    +3,364.9    +3,390.6    column-7
+scan input side, shift                     hold   +27.7       +13.1       +5.3        column-7
+scan input side, functional bound          setup  +1,081.7    +1,125.8    +1,152.5    column-7
+scan output side                           setup  +1,235.7    +1,311.3    +1,351.0    column-7
+scan output side                           hold   +5,187.7    +5,121.6    +5,088.2    column-7
+scan enable to all four instances, shift   setup  +5,162.9    +5,403.3    +5,534.6    column-7
+scan enable to all four instances, shift   hold   +31.4       +16.9       +13.6       column-7
+``scan_enable_out`` of the top instance    setup  +2,073.2    +2,239.9    +2,331.0    column-7
+``scan_enable_out`` of the top instance    hold   +694.3      +565.9      +494.2      column-7
 =========================================  =====  ==========  ==========  ==========  ==========
 
 Every session passes: the abutment and both modes at SS, TT and FF.
 
-The end figures were compared with static timing of the extracted layout at
-FF in shift mode, with the enable left free and the budgets counted from
-the reference register (run ``probe-2``). The table below gives both.
+The method was compared with static timing of release 1.0's extracted
+layout at FF in shift mode, with the enable left free and the budgets
+counted from the reference register (run ``probe-2``, against ``column-4``
+on release 1.0's views). The table below gives both.
 
 =========================================  ==============  ================  ==================
 Bottom or top instance, FF, shift          Column, views   Layout, clock     Layout, clock
@@ -505,8 +504,8 @@ layout agree within 0.1 ps. The block's own SDC drives the clock ports from
 ``BUFx2_ASAP7_75t_L`` like every input, which makes the two holds 2.5 ps
 smaller. The cluster's own clock driver sets that difference. The scan
 enable through a column of four is also timed on the layout itself by
-``scripts/scan_enable_column.tcl``, at 4,338.5 ps against 6,500 ps (run
-``own-3``).
+``scripts/scan_enable_column.tcl``, at 4,462.2 ps against 6,500 ps (run
+``own-6``).
 
 8. Views and Commands
 =====================
@@ -548,7 +547,7 @@ and ``shift``). A missing view fails the check. It takes a few seconds.
 
 The LEF abstract and the Liberty views of the final database are committed
 under ``views/`` with the same names. The routed database contains some RVT
-cells, because hold was repaired after routing by swapping 307 cells to
+cells, because hold was repaired after routing by swapping 117 cells to
 slower threshold twins of the same outline. This does not affect
 integration, but the GDS contains RVT cells.
 
@@ -561,9 +560,9 @@ below, against the limit of 10 ps.
 ======  ==============  ==============  ==============  ==============  ==========
 Corner  Views, func     Early, func     Views, shift    Early, shift    Run
 ======  ==============  ==============  ==============  ==============  ==========
-SS      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-4
-TT      0.34 ps         0.31 ps         0.34 ps         0.31 ps         views-4
-FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-4
+SS      0.35 ps         0.31 ps         0.35 ps         0.31 ps         views-7
+TT      0.35 ps         0.31 ps         0.35 ps         0.31 ps         views-7
+FF      0.33 ps         0.30 ps         0.33 ps         0.30 ps         views-7
 ======  ==============  ==============  ==============  ==============  ==========
 
 9. Estimates and Open Figures
@@ -579,46 +578,20 @@ of section 6.3 is an estimate too.
 The insertion at TT and FF on the layout and the shift-mode phase limits at
 TT were not measured.
 
-10. Release 1.1
-===============
+10. Release
+===========
 
-Release 1.1 adds the register ERROR_INFO at address 0x0A (``doc/interface.rst``,
-section 5.5) by an ECO on release 1.0's routed database. Its outline, pins,
-pin order, keep-out and supply straps are those of release 1.0, and so are
-the placement of every cell that release 1.0 kept, the chains and the clock
-tree, whose leaf nets of the register file gain the 19 new registers. The
-new registers are scan flops in the ``clk`` segment of the chain, stitched
-as one run after ``u_register_chain.read_hold[0]``. The chain of release
-1.1 holds 5,947 flops (5,871 on ``clk`` and 76 on ``reg_clk``) and the two
-lockup latches, against 5,928 flops in release 1.0, so a column of four
-shifts 23,788 flops. Patterns must be generated from release 1.1's netlist.
+Release 1.2 is built from the RTL by ``make final``. It holds the register
+ERROR_INFO at address 0x0A (``doc/interface.rst``, section 5.5), which
+release 1.1 added by an ECO on release 1.0's routed database, and the mend
+of a read that races a register reset (section 4.2). Its outline, pins, pin
+order, keep-out and supply straps are those of releases 1.0 and 1.1, and its
+LEF equals theirs line for line. The cells, the clock tree and the wiring
+are new. The chain holds 5,947 flops (5,871 on ``clk`` and 76 on
+``reg_clk``) and the two lockup latches, so a column of four shifts 23,788
+flops. Patterns must be generated from release 1.2's netlist.
 
-The ECO's views are written by ``make eco-views`` under ``build/eco/views``
-and committed under ``views/eco1/``. ``make eco-check-lef`` holds its LEF
-to the layout and requires it to equal release 1.0's line for line. The
-figures below are those of the ECO database that one ``make signoff`` of a
-clean checkout of commit ``33af841`` built and signed off (runs
-``signoff-8``, ``eco-signoff-4``, ``eco-own-2`` and ``eco-column-2``).
-
-The figures that integration reads are listed below.
-
-==========================================  =================================  =============================
-Figure                                      Release 1.0                        Release 1.1
-==========================================  =================================  =============================
-LEF abstract                                ``views/aniso_accumulator.lef``    equal, line for line
-clk insertion at SS, extracted              251.4 to 290.5 ps                  253.3 to 290.4 ps
-reg_clk insertion at SS, extracted          258.3 to 261.5 ps                  260.1 to 263.4 ps
-shift-mode hold, reg_clk into clk, FF       +3.2 ps                            +3.1 ps
-column of four, worst setup / hold          +876.7 / +11.3 ps                  +868.1 / +8.4 ps
-scan chain, one instance / column of four   5,928 / 23,712 flops               5,947 / 23,788 flops
-power on the workload, SS                   64.60 mW                           64.65 mW
-static IR drop, VDD / VSS                   1.25% / 1.16%                      1.25% / 1.16%
-==========================================  =================================  =============================
-
-
-Release 1.1 is signed off. The sign-off of that database (run
-``eco-signoff-4``) gave SIGNOFF PASS with no router and no deck marker, and
-the release run ``release-eco2`` gave SIGNOFF PASS with the lock compared.
-The router and deck markers of the earlier ECO database (``eco-signoff-2``)
-were cleared by routing every net around the new cells again
-(``runs/eco-1.rst``, section 4).
+Release 1.2 is signed off. The release run ``release-3`` gave SIGNOFF PASS
+with 30 passed and the lock compared, and one ``make signoff`` of a clean
+clone (run ``signoff-10``) gave SIGNOFF PASS again on the database that it
+rebuilt.

@@ -1261,8 +1261,9 @@ both nets in that run.
 The M9 straps and the supply pins repeat at the same x offsets in every
 instance, so that the straps of a column line up. The rails stop at the
 keep-out, and the M9 straps continue over it. Static IR drop is held to 3% per
-rail at the slow corner, with each SRAM counted at 1.2 mW. The final
-database drops 1.25% on VDD and 1.16% on VSS (run ``signoff-3``).
+rail at the slow corner. The final database drops 1.25% on VDD and 1.17% on
+VSS with each SRAM counted at its Liberty power plus 1.2 mW (run
+``record-3``).
 
 13. Reference Model
 ===================

@@ -165,7 +165,7 @@ that moved both ERRORS and ERROR_INFO by one cycle would not be seen.
 The unit benches apply exact references to single units and report a count of
 passed and failed checks. A missing result line, a build failure or a nonzero
 exit counts as a failure. They are listed below with the result of their last
-run, made on a clean checkout of commit ``6a95284``. The register port bench is run by
+run, made by ``.ci/run`` on a clean checkout of commit ``6234539`` (run ``ci-16``). The register port bench is run by
 ``tests/unit/run_register_port.sh``.
 
 ================================  ===================================================  ============  ==========
@@ -184,22 +184,28 @@ Script                            Bench and checks                              
                                   ``normalizer`` at ``NORM_CHANNELS`` = 3 (two         2,484,392     passes
                                   lanes)
                                   ``normalizer`` at ``NORM_CHANNELS`` = 4              2,484,416     passes
-register port bench               a column of four instances of the register port      14            passes
+register port bench               a column of four instances of the register port      15            passes
                                   (``register_chain`` and ``register_file``): reset
                                   values, read and write per instance, slot limit,
                                   event counters and loads, and compute and register
-                                  resets at each phase of an access
-``scripts/x_check.sh``            four-state simulation of the top level in Icarus     16            passes
+                                  resets at each phase of an access; a single
+                                  instance with ``reg_rst_n`` falling at 250 ps
+                                  steps across a read (R6-1)
+``scripts/x_check.sh``            four-state simulation of the top level in Icarus     59            passes
                                   with the kit's cell models: every ready and valid
                                   output, ``chain_out_req``, ``chain_out_ack`` and
                                   ``scan_enable_out`` known and low in reset, and
-                                  known after it
+                                  known after it; every register read over the
+                                  chain after each of two resets, every bit known
+                                  and at its reset value
 ================================  ===================================================  ============  ==========
 
 ``run_unit.sh`` passes 10,109,372 checks with none failed. On altered RTL it
 was seen to fail 64,525 of them. The register port bench was seen to fail on
-each of nine altered versions of the register port. The four-state check
-covers the reset behaviour of the outputs only and does not check data.
+each of nine altered versions of the register port, and its run ``register
+reset across a read`` on the register chain of release 1.1, which clears the
+read data with the acknowledge flag (145 wrong acknowledge cycles, run
+``race-1``). The four-state check covers reset values only.
 
 4. Sign-off Checks on the Testbench
 ===================================
@@ -213,7 +219,7 @@ Check         What it runs                                                      
 bench         all twelve runs on the RTL with Verilator, each must end in       passes (bench-3)
               ``BENCH PASS``
 gatesim       all twelve runs on the synthesized and the final netlist, from    passes, 24 of 24
-              random and all-ones starting states                               (signoff-7)
+              random and all-ones starting states                               (signoff-9)
 coverage      line and branch coverage of the RTL over all runs                 passes, 99.59% and
                                                                                 99.59% (bench-3)
 mutants       single-bit mutants of the RTL, which the runs must catch          passes, 30 of 30 and
@@ -223,8 +229,7 @@ mutants       single-bit mutants of the RTL, which the runs must catch          
 Of the default draw of 31 mutants, 30 are caught and one more is proved
 equivalent by the sign-off. The one line not covered is the normalizer's
 overflow branch, which no sum within the bound of the specification
-(section 2.4) reaches. The testbench also passes on the final netlist in
-signoff's gate-level run (24 of 24 items, run ``signoff-3``).
+(section 2.4) reaches.
 
 5. Project Checks
 =================
@@ -233,31 +238,32 @@ The project's own scripts cover the targets that the sign-off does not
 measure. Each prints its figures and a count of passed and failed checks, and
 each was seen to fail on a bad input. ``make signoff`` runs them on the final
 database and its SPEF beside the sign-off command. They are listed below with
-their results on the final database of run ``signoff-3`` (runs ``own-3``,
-``views-4`` and ``column-4``). The clean clone's ``make signoff`` at commit
-``a37a25a`` (run ``signoff-7``) gave the same results on the database that
-it rebuilt (runs ``own-4``, ``views-5`` and ``column-5``).
+their results on the final database of run ``signoff-9`` (runs ``own-6``,
+``views-7`` and ``column-7``). The clean clone's ``make signoff`` at commit
+``6234539`` (run ``signoff-10``) gave the same results on the database that
+it rebuilt.
 
 ======================================  ===============================================  =============================================
 Script                                  Target                                           Result
 ======================================  ===============================================  =============================================
-``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on the placed database (``place-8``)
+``scripts/check_floorplan.tcl``         outline, keep-out, pin edges and pairs, macro    passes on the placed database (``ci-16``)
                                         orientations, layers, scan chain make-up
-``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.71%
-``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        11.12%
-``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     ``clk`` 251.4 to 290.5 ps, skew 39.2 ps;
-                                        at SS over every sink, SRAM clock pins           ``reg_clk`` 258.3 to 261.5 ps, 3.2 ps (failed
+``scripts/start_utilization.tcl``       starting utilization 53%, keep-out place         52.96%
+``scripts/slvt_share.tcl``              SLVT at most 32% of cells                        9.71%
+``scripts/clock_tree_report.tcl``       insertion at most 350 ps, skew at most 80 ps     ``clk`` 262.6 to 299.5 ps, skew 36.9 ps;
+                                        at SS over every sink, SRAM clock pins           ``reg_clk`` 260.4 to 264.6 ps, 4.2 ps (failed
                                         included                                         on ``cts-1``, skew 151.3 ps)
-``scripts/scan_enable_column.tcl``      scan enable through a column of four within      4,338.5 ps against 6,500 ps (failed on
+``scripts/scan_enable_column.tcl``      scan enable through a column of four within      4,462.2 ps against 6,500 ps (failed on
                                         the 10 ns shift period and 3.5 ns budgets        ``place-3``, 9,127 ps)
-``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        reg_clk into clk +42.9 ps (SS), +3.2 ps (FF);
-                                        ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +28.0, +19.3 ps (failed on
+``scripts/shift_hold_crossings.tcl``    shift-mode hold of register paths between        reg_clk into clk +36.3 ps (SS), +3.3 ps (FF);
+                                        ``clk`` and ``reg_clk`` at SS and FF             clk into reg_clk +33.6, +20.0 ps (failed on
                                                                                          ``signoff-0``, -143.4 ps; ``grt-5``, -10.2 ps)
-``scripts/x_check.sh``                  no control output unknown after reset (Icarus)   16 of 16
-``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      0 mismatches over 18,808 bits of one instance
+``scripts/x_check.sh``                  no control output unknown after reset and every  59 of 59
+                                        register read at its reset value (Icarus)
+``scripts/scan_shift_sim.sh``           shift through the whole chain, one instance      0 mismatches over 18,865 bits of one instance
                                         and a column of four                             and 1,024 at the top of four; failed on a
                                                                                          netlist with a cut scan input
-``scripts/check_models.tcl``            Liberty views within 10 ps of static timing of   worst 0.34 ps (SS), 0.34 ps (TT), 0.33 ps (FF)
+``scripts/check_models.tcl``            Liberty views within 10 ps of static timing of   worst 0.35 ps (SS), 0.35 ps (TT), 0.33 ps (FF)
                                         the extracted layout at SS, TT and FF, in        in both modes, reference arrivals within
                                         functional and shift mode, and the reference     0.01 ps; failed on a shift view with one arc
                                         arrival that each view names                     raised by 20 ps, on one without reference
@@ -267,24 +273,16 @@ Script                                  Target                                  
                                         keep-out open on M1 to M4, obstructions
 ``scripts/column_check.tcl``            four instances from the abstract abut, M9        abutment 12 of 12 (77 of 77 pins a joint, 47
                                         straps join, column timed from the views at      of 47 straps); timing passes at SS, TT and FF
-                                        SS, TT and FF in both modes, far side at the     in both modes, worst hold +11.3 ps (scan
-                                        views' reference arrival                         enable, FF); failed on views without
+                                        SS, TT and FF in both modes, far side at the     in both modes, worst hold +5.3 ps (``scan_in``,
+                                        views' reference arrival                         FF, shift); failed on views without
                                                                                          reference lines and on a ``clk`` reference
                                                                                          20 ps early (-8.7 ps)
 ======================================  ===============================================  =============================================
 
-The same script with ``--eco`` runs the patched RTL of release 1.1 and also
-reads the ten registers over the register chain after each of two resets,
-every bit known and at its reset value (``make eco-check-xstate``, 59 of 59,
-runs ``xcheck-eco-1`` and ``xcheck-eco-2``). The scan shift simulation of
-release 1.1's routed netlist shifts its 5,947-flop chain, the 19 ERROR_INFO
-registers among them, through one instance (18,865 bits) and a column of
-four (23,788 flops), with no mismatch and no unknown bit (run
-``eco-own-2``).
-
 The column check clocks the far side of the column's ends at the reference
-arrival that each view names, and agrees within 0.1 ps with static timing
-of the extracted layout under the same undriven clock pins (run
+arrival that each view names. On release 1.0's views it agreed within
+0.1 ps with static timing of that release's extracted layout under the same
+undriven clock pins (run
 ``probe-2``, ``doc/integration.rst`` section 7.2). An earlier version gave
 up the whole spread of the clock tree at the ends instead and failed the
 scan enable hold at FF by 4.3 ps (run ``column-3``).

@@ -160,6 +160,23 @@ ir-3           33af841      own IR analysis      --        --          --       
 pictures-2     33af841      layout pictures      --        --          --        --        --     --          release 1.0 pictures equal the committed; runs/eco1.png redrawn, 221 cells marked
 release-eco2   33af841      signoff --release    +13.2     0.0         +1.2      --        0      7,437.1     PASS: 31 passed, lock compared, on eco-signoff-4's database (eco-1.rst)
 record-eco2    33af841      signoff --record     +13.2     0.0         +1.2      --        0      7,437.1     ECO rows of runs/signoff.csv renewed from eco-signoff-4's database
+race-1         a62cb32      register port bench  --        --          --        --        --     --          old chain 145 wrong acknowledges, 14 of 15; mended 15 of 15 (release-3.rst)
+bench-3        a62cb32      signoff bench        --        --          --        --        --     --          bench 16/16, mutants 30/30 and 20/20, coverage 99.59% and 99.59%
+place-9        a62cb32      placement repair     +43.9     0.0         -0.8      --        --     --          release 1.2 from RTL, empty build/; 52,008 cells, SLVT 10.2%
+cts-7          place-9      clock tree, repair   +20.1     0.0         +5.0      --        --     --          clk 269.5 to 311.8 ps, skew 42.4; reg_clk 270.9 to 274.1 ps
+grt-10         cts-7        global route         +10.9     0.0         +5.0      0         --     --          -17.5 before repair; shift stage: hold -26.3 to +5.1 ps
+drt-9          grt-10       detailed route       --        --          --        --        0      --          12,348, 1,344, 777, 7, 2, 2, 0 markers; 2,385 s, ten threads
+eco-5          drt-9        routed ECO           +19.9     0.0         +3.0      --        --     --          77 func and 40 shift hold swaps; 56,169 cells (release-3.rst)
+signoff-9      a62cb32      make signoff         +19.9     0.0         +1.4      --        0      7,460.4     FAIL: 28 passed; rebuilt (old views) and record (584 against 564)
+own-6          signoff-9    own checks           --        --          --        --        --     --          7 of 7: clk 262.6 to 299.5 ps, skew 36.9; SLVT 9.71%; scan 0 mismatches
+views-7        signoff-9    views and checks     --        --          --        --        --     --          LEF equal to release 1.0's; models 0.35 ps worst; lef 6 of 6
+column-7       views-7      column of four       --        --          --        --        --     --          7 of 7 sessions: setup +901.9 ps, hold +5.3 ps (scan_in, FF, shift)
+ir-4           signoff-9    own IR analysis      --        --          --        --        --     --          VDD 0.94 / 0.98 / 1.25% at 1.2 / 4.44 / 5.64 mW per SRAM; VSS 1.17%
+pictures-3     signoff-9    layout pictures      --        --          --        --        --     --          runs/routed.png and runs/placement.png of release 1.2
+record-3       6234539      signoff --record     +19.9     0.0         +1.4      --        0      7,460.4     PASS: 29 passed, views committed, record renewed (release-3.rst)
+release-3      6234539      signoff --release    +19.9     0.0         +1.4      --        0      7,460.4     PASS: 30 passed, lock compared, on signoff-9's database (release-3.rst)
+ci-16          6234539      clean-checkout CI    +43.9     0.0         -0.8      --        --     --          .ci/run passes in 604 s, empty HOME; bench with mutants and coverage
+signoff-10     6234539      clean make signoff   +19.9     0.0         +1.4      --        0      7,460.4     PASS: 29 passed; database equal to signoff-9's; own, model, column pass; 6,051 s
 =============  ===========  ===================  ========  ==========  ========  ========  =====  ==========  ================================================
 
 The Inputs column names the commit of the RTL and scripts, or the run whose
